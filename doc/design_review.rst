@@ -1,0 +1,176 @@
+========================
+Gavdos-DFR design review
+========================
+
+Each row is a fault shown by working a concrete case through the plan, with its severity,
+the fix now in the Gavdos-DFR specification, and the test or run that covers it. Rows DR-1
+to DR-13 come from the review of the plan against the requirements, and rows SR-1 to SR-5
+from the review of the changed plan. Test names are those of the testbench (Gavdos-DFR
+specification, section Verification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 10 27 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - K = 32, R = 8, C = 2, T = 0. A walk that takes subframes before mini-slots sends 16
+       symbols of mini-slot 0, then 16 of mini-slot 1, and comes back to mini-slot 0 only
+       1,008 symbols later. One tag then covers four separate pieces.
+     - Serious
+     - Walk mini-slot first, then subframes, then symbols, with one tag per C·K symbols.
+       The steps stay positive constants.
+     - ``orderings``
+   * - DR-2
+     - A bank gets at most one word every 36 cycles and a fixed write slot came within one
+       cycle, so the second entry of each write buffer (888 flip-flops in all) did not hold
+       data and its full branch could not be covered. The three-cycle slot at depth 1
+       slowed the drain for nothing.
+     - Serious for sizing
+     - Reads take any cycle with credit, and a full buffer whose next word is due takes
+       its bank. ``WB_DEPTH`` defaults to 1, and a deeper buffer is kept only if a test
+       shows its entries in use. At depth 1 the full-buffer rule cannot be reached from the
+       pins and is covered by the model check only.
+     - Trial synthesis at depths 1 and 2 (runs/, no figure yet), bank pipeline model
+       check, ``workload`` for the drain rate
+   * - DR-3
+     - CHANNEL_RESET[1] after 20 of 64 symbols of a mini-slot resets the walker. The
+       arbiter then waits for 44 reads that never come and all channels overrun, or the MAC
+       gets 20 symbols under a 64-symbol tag. OUTPUT_RESET lets up to three reads in flight
+       land in a FIFO whose credit was just cleared.
+     - Serious
+     - Drain-side resets take effect at a mini-slot boundary. The arbiter grants nothing
+       new, and the reset follows once the issued reads have landed (refined by SR-4 and
+       SR-5).
+     - ``reset_channel``, ``reset_output``
+   * - DR-4
+     - A packer held by CHANNEL_RESET[2] stalls the shared router. The input FIFO fills in
+       390 ns, and about 19 symbols of channels 0, 1 and 3 are lost during a 1.6 us SPI
+       reset. INPUT_RESET across a strobe leaves the interval count one behind for good.
+     - Serious
+     - The router drops and counts the symbols of a channel in reset and does not stall.
+       The input FIFO drops and counts when full. After a reset a channel waits for its
+       next strobe as interval 0, and ALIGN sets another phase.
+     - ``reset_channel``, ``reset_input``
+   * - DR-5
+     - K is changed from 32 to 1 while a 32-interval frame drains. Later frames find no
+       region, and one of them is written only in its last 26 symbols and then drained with
+       102 stale ones. A K written while a frame arrives makes it drain as a one-interval
+       frame.
+     - Serious
+     - Decisions are taken on whole frames, and K, C, R and T are latched at frame start
+       and travel with the frame.
+     - ``overrun_config``, ``framing``
+   * - DR-6
+     - The planned split gives groups of 1,220, 1,170, 1,320 and 1,420 flops. With chains
+       kept inside groups, the chains are 585 to 710 long, 16 to 21% apart against the 5%
+       target.
+     - Serious
+     - Shared ``core_clk`` flops are assigned to groups by count, each group within 2% of a
+       quarter, and chains do not cross groups.
+     - Chain-length script and shift simulation (both not yet built)
+   * - DR-7
+     - Group 3 shifts last at edge 4m + 3 and capture came at 4m + 4, so its capture paths
+       had 9.77 ns while capture is timed at 39 ns. ``scan_en`` also had to settle at all
+       flops within that period with no mode timing it.
+     - Serious
+     - ``scan_en`` is registered at a shift-cycle boundary, and the gates stay closed for a
+       whole shift cycle on each side of capture. The flow constraints leave ``scan_en``
+       free, and the enable tree is timed as a ``core_clk`` path.
+     - Shift and capture simulation on the final netlist (not yet built), flow timing of
+       the scan-enable tree
+   * - DR-8
+     - With the SRAM clock pins 0.5 ns early, only 0.1 ns of the 0.6 ns skew target is left
+       for about 6,000 flops on four gated trees. The read path does not need the early
+       clock, because 7.72 ns of derated clock to output with setup and uncertainty leaves
+       about 1.4 ns.
+     - Serious
+     - SRAM clock pins are balanced with the flops. The SRAM input hold (about 1.05 ns) is
+       met with delay cells at the macro, budgeted at 2 to 4% of the cell area.
+     - Sign-off timing with hold in all modes (not yet run), insertion and skew script and
+       hold-buffer area script (planned)
+   * - DR-9
+     - The drain capacity is 2.5 times the input, so the drain is busy about 40% of the
+       run. SRAM reads alone add about 2.8 mW at full drain, and the peak current is at
+       least 9% above the run mean, so 1.6% on the mean can be 2.18% at 1.25 times the
+       peak.
+     - Serious
+     - The workload run has a full-drain window, in which each channel has a frame
+       waiting, and prints its start and end. The power analysis uses that window.
+     - ``workload`` (window figures), sign-off IR on the window (not yet run)
+   * - DR-10
+     - The SRAM forbids an access in the cycle before or after ``A_BIST_EN`` changes, and
+       a write retiring next to the change or an abort in mid-element breaks this. In shift,
+       a scan-loaded ``A_BIST_EN`` hands the macro to random BIST inputs. The kit model
+       does not check the rule.
+     - Minor, serious on silicon
+     - ``A_BIST_EN`` changes with idle cycles on each side, the datapath is in reset during
+       BIST, and ``A_MEN``, ``A_BIST_EN`` and ``A_BIST_MEN`` are forced low in test modes.
+       The bank wrapper asserts the rule.
+     - ``bist`` with the wrapper assertion, shift simulation with the SRAM enables
+       observed low (not yet built)
+   * - DR-11
+     - The library has no falling-edge flop, and the falling ``dmd_clk`` branch uses
+       rising-edge flops on an inverted clock. Muxed at the root, they shift 4.88 ns after
+       the rest of group 0, and a chain through them loses a bit.
+     - Minor
+     - The inverted branch has a separate test mux after the inverter.
+     - Shift simulation through the chain that holds those flops (not yet built)
+   * - DR-12
+     - K = 32, R = 5. A walker that always counts R intervals reads intervals 32 to 34,
+       rows that the frame did not write.
+     - Minor
+     - The last subframe of a frame is min(R, K - t0) intervals long.
+     - ``orderings``
+   * - DR-13
+     - The channel flop estimate (920) was below the sum of its units (at least 1,060), the
+       I/O supply pads were 18 and not 20, and a row of SRAMs with gaps and margins is
+       2.72 mm against a 2.7 mm core.
+     - Minor
+     - The plan states about 6,000 flops, 75 pads and a core of at least 2.72 mm.
+     - Trial synthesis (runs/, no figure yet), floorplan script and floorplan check
+   * - SR-1
+     - With a K per channel, a channel at K = 1 and C = 1 fills a frame in 2,560 cycles
+       and needs 128 two-word mini-slots, while each of three channels at K = 32 and
+       C = 32 holds the bus for 2,050 cycles per mini-slot. Round robin gives the short
+       channel one mini-slot per round of about 6,150 cycles, and it overruns.
+     - Serious
+     - One K for all channels (FRAME register), latched at frame start. Round robin then
+       drains any mix of C within 41.3% of a frame time at K = 32 and 80% at K = 1.
+     - ``minislot_mix``
+   * - SR-2
+     - After a framing error the plan did not say where the next frame starts, so one
+       late, short or missing strobe could lose all later frames or shift the phase.
+     - Serious
+     - The code and interval counters keep running. Late, short and missing strobes keep
+       the phase, and only the damaged frame is lost (two when the long interval is the
+       last of a frame).
+     - ``framing``
+   * - SR-3
+     - A frame whose last interval is long is found out only when the extra symbol
+       arrives, after the frame was already READY and could be draining.
+     - Serious
+     - A completed frame becomes READY only when confirmed by the next symbol with a
+       strobe or by 512 core cycles without a symbol. A next symbol without strobe
+       discards it.
+     - ``framing``
+   * - SR-4
+     - A drain-side reset that clears the FIFO while it still holds the end of a
+       mini-slot cuts that mini-slot on the MAC bus.
+     - Serious
+     - OUTPUT_RESET waits for an empty FIFO and the formatter's last word.
+       CHANNEL_RESET does not touch the FIFO, so its landed reads still leave.
+     - ``reset_output``, ``reset_channel``
+   * - SR-5
+     - OUTPUT_RESET also reset the walkers, which lost their place in READY frames. On
+       release a frame is either sent again from the start or does not finish and keeps its
+       region.
+     - Serious
+     - OUTPUT_RESET resets only the FIFO, the credit count and the formatter. Walkers and
+       frame state resume at the next mini-slot. CHANNEL_RESET resets the walker and frame
+       state of its channel.
+     - ``reset_output``

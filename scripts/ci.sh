@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+# runs every CI step even after a failure, then prints the tally
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+config=signoff/gavdos_dfr.toml
+placed=build/orfs/results/ihp-sg13g2/gavdos_dfr/base/3_3_place_gp.odb
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        echo "=== $name: passed"
+        passed=$((passed + 1))
+    else
+        echo "=== $name: FAILED"
+        failed=$((failed + 1))
+    fi
+}
+
+step "sign-off: lock, design, bench, mutants" \
+    signoff run $config --only lock,design,bench,mutants --out build/signoff/ci -j "${NUM_CORES:-8}"
+step "flow through global placement" make gpl
+step "flow log checks" make flow-check
+step "sign-off early on the placed database" \
+    signoff run $config --early $placed --out build/signoff/early -j "${NUM_CORES:-8}"
+step "floorplan and scan targets" make check-floorplan
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,41 @@
+include = "signoff/gavdos_dfr.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/orfs/results/ihp-sg13g2/gavdos_dfr/base/1_2_yosys.v"
+odb = "build/orfs/results/ihp-sg13g2/gavdos_dfr/base/6_final.odb"
+gds = "build/orfs/results/ihp-sg13g2/gavdos_dfr/base/6_final.gds"
+
+# pads are kit cells outside the standard-cell library
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/capture.sdc"]
+
+[power]
+workload = "test=workload"
+from_ns = "full_drain_start_ns"
+to_ns = "full_drain_end_ns"
