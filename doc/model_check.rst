@@ -11,14 +11,14 @@ the scheduler and the read pipeline one core cycle at a time.
 Running
 -------
 
-``make -C murphi model`` generates, compiles and runs both models at
-``WB_DEPTH`` 1 and 2. The depth is set by rewriting the constant in a copy of
-the model, because Rumur has no command-line defines. The generated C is
-compiled with ``cc -O2 -mcx16`` and every verifier runs on two threads with a
-limit of 300 s. A run fails when Rumur or the compiler is missing, when the
-verifier reports an error, a failed cover or a violated liveness property, or
-when it times out. The outputs are written to ``build/murphi`` (``BUILD=``
-moves them).
+``make model`` (the recipe is in ``murphi/Makefile``) generates, compiles and
+runs both models at ``WB_DEPTH`` 1 and 2, one after the other. The depth is
+set by rewriting the constant in a copy of the model, because Rumur has no
+command-line defines. The generated C is compiled with ``cc -O2 -mcx16`` and
+every verifier runs on two threads with a limit of 300 s. A run fails when
+Rumur or the compiler is missing, when the verifier reports an error, a cover
+that is not hit or a violated liveness property, or when it times out. The
+outputs are written to ``build/murphi`` (``BUILD=`` moves them).
 
 Model size
 ----------
@@ -149,16 +149,17 @@ before liveness is checked.
 Results
 -------
 
-Both models report no error at both depths. The times are the wall time of
-the make target on two threads, generation and compilation included.
+Both models report no error at both depths, and every cover is hit. The
+times are the wall time of each make target on two threads, generation,
+compilation and the liveness proof included.
 
 =================  ========  ==========  ===========
 Model              Depth     States      Time (s)
 =================  ========  ==========  ===========
-Message model      1         STATES_M1   TIME_M1
-Message model      2         STATES_M2   TIME_M2
-Pipeline model     1         STATES_P1   TIME_P1
-Pipeline model     2         STATES_P2   TIME_P2
+Message model      1         829,377     33
+Message model      2         1,138,297   42
+Pipeline model     1         179,674     40
+Pipeline model     2         178,402     42
 =================  ========  ==========  ===========
 
 No counterexample was found against the rules of the specification.
@@ -167,8 +168,8 @@ At depth 2 the pipeline model fills the second entry of a buffer, but a full
 buffer never meets a read, even at one word a cycle. At the chip's input rate
 the branch is not reached at depth 1 either. Runs of the pipeline model with
 twelve cycles between words and a FIFO of 16 (68,400 states at each depth)
-found reads meeting buffered words, but never a full buffer with its next
-word due, and at depth 2 never a word in a second entry. The same holds for
+never had a full buffer with its next word due, and at depth 2 never a word
+in a second entry, although reads did meet buffered words. The same holds for
 full frames. Over every walk with K and C up to 32, any R and both orders, a
 bank is read on at most six consecutive cycles (the lanes of one word and of
 the word after an interval step), while its next word comes 36 cycles later.
@@ -189,8 +190,8 @@ the models.
    cycles later. The specification should state that ownership ends at issue
    and that nothing may reorder accesses behind the bank input register.
 2. When a frame is discarded, a word of that frame still held at the packer
-   output is dropped. Otherwise it can be written after the region has been
-   released. The release then waits only for the write buffers of the
+   output is dropped. Otherwise it can be written into the discarded region,
+   even after the region has been released. The release then waits only for the write buffers of the
    channel, as specified.
 3. A frame whose first symbol lacks its strobe is started (it claims a region
    or overruns) and is discarded at once. It holds the region only until the
