@@ -74,6 +74,8 @@ module dfr_async_fifo (
         .q     (write_gray_sync)
     );
 
+    // rd_clear must outlast the write side reset by three read cycles, so that the synchronized
+    // write pointer is back at zero when reading resumes
     assign rd_valid = !rd_clear && read_gray != write_gray_sync;
     assign rd_data = entries[read_binary[2:0]];
     assign read_binary_next = read_binary + 4'd1;

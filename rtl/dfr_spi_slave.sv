@@ -21,7 +21,7 @@ module dfr_spi_slave (
     logic        ack_sync;
 
     // bit counter
-    // csn high clears the count at once, so a cut transaction never reaches rise 8 or 32;
+    // csn high clears the count at once, so a cut transaction never reaches rise 8 or 32.
     // the clear is masked in test mode to keep the counter shiftable
     assign count_rst_n = rst_n && !(spi_csn && !test_mode);
 
@@ -44,7 +44,8 @@ module dfr_spi_slave (
         end
     end
 
-    // the data bytes stay in shift_in until the next transaction, which covers the crossing of the write request
+    // the data bytes stay in shift_in until the next transaction, which covers the crossing
+    // of the write request
     assign cmd_wdata = shift_in;
 
     // command and request toggle
