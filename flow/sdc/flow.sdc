@@ -1,0 +1,80 @@
+# core_clk
+create_clock -name core_clk -period 9.765625 [get_ports core_clk]
+
+# mac_div and mac_clk
+# The divider is created on the test mux output, a gate after its register,
+# because a clock on the register's own output stops the tree builder.
+create_generated_clock -name mac_div -divide_by 2 -source [get_ports core_clk] \
+  [get_pins u_core/u_clock_reset/u_mux_mac/u_cell/X]
+# forwarded on its own pad, so the MAC bus is timed against the pin
+create_generated_clock -name mac_clk -divide_by 1 -source [get_pins u_core/u_clock_reset/u_mux_mac/u_cell/X] \
+  [get_ports mac_clk]
+
+# dmd_clk
+create_clock -name dmd_clk -period 39.0625 [get_ports dmd_clk]
+
+# spi_sclk
+create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]
+
+# margins
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_max_fanout 8 [current_design]
+
+# board
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# demodulator bus, both dmd_clk edges at the pin
+set dmd_inputs [get_ports {dmd_data[*] dmd_valid}]
+set_input_delay -clock dmd_clk -max 8.0 $dmd_inputs
+set_input_delay -clock dmd_clk -min 0.0 $dmd_inputs
+set_input_delay -clock dmd_clk -clock_fall -max 8.0 -add_delay [get_ports {dmd_data[*]}]
+set_input_delay -clock dmd_clk -clock_fall -min 0.0 -add_delay [get_ports {dmd_data[*]}]
+
+# MAC bus, against the forwarded clock
+set mac_outputs [get_ports {mac_data[*] mac_valid mac_sop}]
+set_output_delay -clock mac_clk -max 9.0 $mac_outputs
+set_output_delay -clock mac_clk -min 0.0 $mac_outputs
+
+# SPI, mode 0
+set_input_delay -clock spi_sclk -max 45.0 [get_ports {spi_mosi spi_csn}]
+set_input_delay -clock spi_sclk -min 0.0 [get_ports {spi_mosi spi_csn}]
+set_output_delay -clock spi_sclk -max 50.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
+
+# reset, interrupt and test pins on core_clk
+# rst_n and test_mode reach every flop through the reset bypass and cross the
+# die, so the board and tester must drive them within 1 ns of the core_clk edge.
+set core_arrival [at_mean_arrival core_clk]
+set_input_delay {*}$core_arrival -max 1.0 [get_ports {rst_n test_mode}]
+set_input_delay {*}$core_arrival -max 4.0 [get_ports scan_en]
+set_input_delay {*}$core_arrival -min 0.0 [get_ports {rst_n test_mode scan_en}]
+set_output_delay {*}$core_arrival -max 2.0 [get_ports irq]
+set_output_delay {*}$core_arrival -min 0.0 [get_ports irq]
+
+# asynchronous crossings
+# dmd_clk and spi_sclk have no phase relation to core_clk.  Every path between
+# them passes a two-flop synchronizer or a Gray-coded pointer, so setup is
+# bounded to one core period for the pointer skew and hold is not checked.
+foreach other {dmd_clk spi_sclk} {
+  set_max_delay 9.0 -ignore_clock_latency -from [get_clocks $other] -to [get_clocks core_clk]
+  set_max_delay 9.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $other]
+  set_false_path -hold -from [get_clocks $other] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $other]
+}
+
+# functional pins against the test clocks
+# With test_mode free, the demodulator and SPI flops also see core_clk through
+# their test muxes.  A functional pin never meets that clock: in test modes the
+# tester drives these pins on core_clk, which the shift and capture modes time.
+if {![info exists test_pins_held] || !$test_pins_held} {
+  set_false_path -from [get_ports {dmd_data[*] dmd_valid spi_mosi spi_csn}] -to [get_clocks core_clk]
+  set_false_path -from [get_clocks core_clk] -to [get_ports spi_miso]
+}

@@ -1,0 +1,28 @@
+# margins
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_max_fanout 8 [current_design]
+
+# board
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# tester pins on core_clk
+# In test modes the tester drives and strobes every pin on core_clk, scan data
+# on dmd_data[7:0] and mac_data[7:0] included.
+set tester_inputs [get_ports {dmd_clk dmd_valid dmd_data[*] spi_sclk spi_csn spi_mosi}]
+set core_arrival [at_mean_arrival core_clk]
+set_input_delay {*}$core_arrival -max 4.0 $tester_inputs
+set_input_delay {*}$core_arrival -min 0.0 $tester_inputs
+set_output_delay {*}$core_arrival -max 4.0 [all_outputs]
+set_output_delay {*}$core_arrival -min 0.0 [all_outputs]
+
+# rst_n bypasses the synchronizers and crosses the die
+set_input_delay {*}$core_arrival -max 1.0 [get_ports rst_n]
+set_input_delay {*}$core_arrival -min 0.0 [get_ports rst_n]
