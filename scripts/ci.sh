@@ -22,12 +22,12 @@ step() {
 }
 
 step "sign-off: lock, design, bench, mutants" \
-    signoff run $config --only lock,design,bench,mutants --out build/signoff/ci -j "${NUM_CORES:-8}"
-step "flow through global placement" make gpl
-step "flow log checks" make flow-check
+    signoff run $config --only lock,design,bench,goals --out build/signoff/ci -j "${NUM_CORES:-8}"
+step "flow through global placement" make global_place
+step "flow checks: constraints, macros, supplies" make flow_check
 step "sign-off early on the placed database" \
     signoff run $config --early $placed --out build/signoff/early -j "${NUM_CORES:-8}"
-step "floorplan and scan targets" make check-floorplan
+step "floorplan and scan targets" make floorplan_check
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -20,6 +20,23 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# budgets of the project's own for ports that the specification leaves open
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "irq"
+output_ns = [0.0, 2.0]
+modes = ["func"]
+
+# tester pins in the test modes, against the core clock
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+modes = ["shift", "capture"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 

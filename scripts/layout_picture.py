@@ -1,0 +1,36 @@
+# klayout -zz -r scripts/layout_picture.py -rd boxes=BOXES -rd png=PNG [-rd size=800]
+import pya
+
+colours = {"die": 0xffffff, "core": 0xf4f4f4, "macro": 0x6a8caf, "pad": 0xb08040, "cell": 0x9acd82, "flop": 0x3c7a2c}
+order = ["die", "core", "macro", "pad", "cell", "flop"]
+
+layout = pya.Layout()
+layout.dbu = 0.01
+top = layout.create_cell("picture")
+layers = {kind: layout.layer(number, 0) for number, kind in enumerate(order, 1)}
+
+with open(globals()["boxes"]) as listing:
+    for line in listing:
+        kind, *numbers = line.split()
+        x1, y1, x2, y2 = (float(value) for value in numbers)
+        top.shapes(layers[kind]).insert(pya.DBox(x1, y1, x2, y2))
+
+view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+index = view.create_layout(False)
+view.cellview(index).layout().assign(layout)
+view.cellview(index).cell = view.cellview(index).layout().top_cell()
+
+for kind in order:
+    node = pya.LayerPropertiesNode()
+    node.source = f"{order.index(kind) + 1}/0@1"
+    node.fill_color = colours[kind]
+    node.frame_color = colours[kind] if kind in ("cell", "flop") else 0x404040
+    node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
+
+view.max_hier()
+view.zoom_fit()
+side = int(globals().get("size", "800"))
+view.save_image(globals()["png"], side, side)
