@@ -1,0 +1,42 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - Skeleton floorplan, routability-driven placement
+     - global placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 002_placement
+   * - Trial synthesis, ``WB_DEPTH`` 1 and 2
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 471,388 / 554,178
+     - 001_trial_synthesis
+   * - Full chip, first placement
+     - detailed placement
+     - +0.53
+     - 0
+     - -0.70 (before the tree)
+     - not routed
+     - not routed
+     - 604,000
+     - 002_placement
