@@ -413,7 +413,7 @@ effective.
        has issued and its reads have landed in the FIFO. Its regions are freed.
      - Channel unaligned, sequence count 0
    * - OUTPUT_RESET
-     - Output FIFO, credit count, formatter (``mac_div`` domain)
+     - Output FIFO and credit count. The formatter is idle by then and keeps ``mac_data``
      - The arbiter grants no new mini-slot. Reset follows once the current mini-slot has
        issued, its reads have landed, the FIFO is empty and the formatter has sent the last
        word.

@@ -6,7 +6,6 @@ module dfr_clock_reset (
     input  logic       test_mode,
     input  logic       scan_en,
     input  logic       input_clear,
-    input  logic       output_clear,
     output logic [3:0] clk_core,
     output logic       clk_dmd,
     output logic       clk_dmd_fall,
@@ -144,10 +143,12 @@ module dfr_clock_reset (
     );
 
     // reset synchronizers
-    // the unit clears come from core registers that are scan flops, so they are masked in
-    // test mode to leave rst_n alone on the dmd and mac reset nets
+    // the input clear comes from a core register that is a scan flop, so it is masked in
+    // test mode to leave rst_n alone on the dmd reset net.  OUTPUT_RESET does not reach the
+    // mac domain: the formatter is idle by the time the clear applies, and mac_data keeps its
+    // last word.
     assign dmd_reset_n = rst_n && !(input_clear && !test_mode);
-    assign mac_reset_n = rst_n && !(output_clear && !test_mode);
+    assign mac_reset_n = rst_n;
 
     dfr_reset_sync u_reset_core (
         .clk       (clk_core[0]),

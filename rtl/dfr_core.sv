@@ -112,7 +112,6 @@ module dfr_core (
         .test_mode    (test_mode),
         .scan_en      (scan_en),
         .input_clear  (input_clear),
-        .output_clear (output_clear),
         .clk_core     (clk_core),
         .clk_dmd      (clk_dmd),
         .clk_dmd_fall (clk_dmd_fall),
