@@ -1,0 +1,1384 @@
+module gavdos_dfr_tb;
+
+  import dfr_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // dmd_clk runs 0.1% slow, so that its phase sweeps slowly across the core clock edges
+  localparam realtime DMD_PERIOD = 39.0625 * 1.001;
+  localparam realtime SPI_PERIOD = 100.0;
+  localparam realtime WATCHDOG_NS = 4_000_000.0;
+  localparam int MAX_ERRORS = 25;
+  localparam int MARGIN_CYCLES = 80;
+
+  localparam logic [6:0] ADDR_ID = 7'h00;
+  localparam logic [6:0] ADDR_CONTROL = 7'h01;
+  localparam logic [6:0] ADDR_FRAME = 7'h02;
+  localparam logic [6:0] ADDR_ALIGN = 7'h03;
+  localparam logic [6:0] ADDR_CONFIG = 7'h04;
+  localparam logic [6:0] ADDR_STATUS = 7'h08;
+  localparam logic [6:0] ADDR_IRQ_STATUS = 7'h09;
+  localparam logic [6:0] ADDR_IRQ_ENABLE = 7'h0A;
+  localparam logic [6:0] ADDR_INPUT_DROPS = 7'h0B;
+  localparam logic [6:0] ADDR_FRAMES_SENT = 7'h10;
+  localparam logic [6:0] ADDR_FRAMES_DISCARDED = 7'h14;
+  localparam logic [6:0] ADDR_FRAMES_OVERRUN = 7'h18;
+  localparam logic [6:0] ADDR_SYMBOLS_DISCARDED = 7'h1C;
+  localparam logic [6:0] ADDR_BIST_CONTROL = 7'h20;
+  localparam logic [6:0] ADDR_BIST_LAST = 7'h21;
+  localparam logic [6:0] ADDR_BIST_STATUS = 7'h22;
+  localparam logic [6:0] ADDR_SIGNATURE = 7'h30;
+
+  localparam logic [15:0] CONFIG_RESET = 16'h03E1;
+
+  typedef struct packed {
+    bit strobe;
+    logic [20:0] data;
+  } input_symbol_t;
+
+  // pins
+
+  logic core_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic dmd_clk = 1'b0;
+  logic dmd_valid = 1'b0;
+  logic [11:0] dmd_data = 12'h000;
+  logic spi_sclk = 1'b0;
+  logic spi_csn = 1'b1;
+  logic spi_mosi = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  wire spi_miso;
+  wire irq;
+  wire mac_clk;
+  wire [20:0] mac_data;
+  wire mac_valid;
+  wire mac_sop;
+
+  gavdos_dfr dut (
+    .core_clk (core_clk),
+    .rst_n (rst_n),
+    .dmd_clk (dmd_clk),
+    .dmd_valid (dmd_valid),
+    .dmd_data (dmd_data),
+    .spi_sclk (spi_sclk),
+    .spi_csn (spi_csn),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso),
+    .irq (irq),
+    .mac_clk (mac_clk),
+    .mac_data (mac_data),
+    .mac_valid (mac_valid),
+    .mac_sop (mac_sop),
+    .test_mode (test_mode),
+    .scan_en (scan_en)
+  );
+
+  // bench state
+
+  dfr_channel_model model [CHANNELS];
+  string test_name = "";
+  realtime core_period = 9.765625;
+  longint core_cycle = 0;
+
+  logic [15:0] reg_control = 16'h0000;
+  logic [15:0] reg_frame = 16'h001F;
+  logic [15:0] reg_config [CHANNELS];
+  logic [15:0] reg_irq_enable = 16'h0000;
+  logic [15:0] reg_bist_last = 16'h03FF;
+  int counter_base [128];
+  int discards_at_clear [CHANNELS];
+  int overruns_at_clear [CHANNELS];
+  bit bist_done_flag = 1'b0;
+
+  bit input_reset_requested = 1'b0;
+  bit channel_reset_requested [CHANNELS];
+  realtime channel_reset_time [CHANNELS];
+  bit output_hold = 1'b0;
+  realtime output_hold_time = 0.0;
+  int strobes_in_input_reset = 0;
+
+  // input side
+  input_symbol_t input_queue [CHANNELS][$];
+  int pattern [$];
+  int slot = 0;
+  bit input_enabled = 1'b0;
+  bit random_payload = 1'b0;
+  int sent_count [CHANNELS];
+  int stream_interval [CHANNELS];
+  int stream_intervals = 32;
+  realtime pause_start [CHANNELS];
+  realtime pause_end [CHANNELS];
+  realtime strobe_hold_start [CHANNELS];
+  realtime strobe_hold_end [CHANNELS];
+  int dmd_rises_after_reset = 0;
+  logic [11:0] falling_word = 12'h000;
+  int unsigned random_state [CHANNELS + 1];
+
+  // MAC receiver
+  bit monitor_enabled = 1'b0;
+  bit slot_open = 1'b0;
+  bit slot_junk = 1'b0;
+  int slot_index = 0;
+  int slot_mismatches = 0;
+  dfr_minislot slot_expected;
+  logic [20:0] last_mac_data = 21'h0;
+  bit last_mac_known = 1'b0;
+  longint mac_words = 0;
+  int tags_seen = 0;
+  int last_tag_channel = 0;
+  int last_tag_sequence = 0;
+  int last_tag_index = 0;
+  int previous_tag_channel = -1;
+
+  // full-drain window of the workload
+  bit window_wanted = 1'b0;
+  bit window_started = 1'b0;
+  bit window_ended = 1'b0;
+  longint all_ready_cycle = 0;
+  realtime window_first = 0.0;
+  realtime window_last = 0.0;
+  longint window_first_cycle = 0;
+  longint window_last_cycle = 0;
+  longint window_words = 0;
+
+  function automatic void error(string text);
+    fail(text);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL (%0d errors, stopped)", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic int unsigned next_random(int stream);
+    int unsigned x;
+    x = random_state[stream];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    random_state[stream] = x;
+    return x;
+  endfunction
+
+  function automatic frame_config_t register_config(int ch);
+    frame_config_t configuration;
+    configuration.intervals = int'(reg_frame[4:0]) + 1;
+    configuration.codes = int'(reg_config[ch][4:0]) + 1;
+    configuration.subframe = int'(reg_config[ch][9:5]) + 1;
+    configuration.trellis = reg_config[ch][10];
+    return configuration;
+  endfunction
+
+  function automatic void reset_bench_model();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      model[ch].reset();
+      reg_config[ch] = CONFIG_RESET;
+      channel_reset_requested[ch] = 1'b0;
+      discards_at_clear[ch] = 0;
+      overruns_at_clear[ch] = 0;
+    end
+    for (int a = 0; a < 128; a++)
+      counter_base[a] = 0;
+    reg_control = 16'h0000;
+    reg_frame = 16'h001F;
+    reg_irq_enable = 16'h0000;
+    reg_bist_last = 16'h03FF;
+    bist_done_flag = 1'b0;
+    input_reset_requested = 1'b0;
+    output_hold = 1'b0;
+  endfunction
+
+  // clocks
+
+  initial begin
+    realtime edge_time;
+    void'($value$plusargs("period_ns=%f", core_period));
+    edge_time = 0.0;
+    forever begin
+      edge_time = edge_time + core_period / 2.0;
+      #(edge_time - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    realtime edge_time;
+    edge_time = 7.3;
+    #(edge_time);
+    forever begin
+      spi_sclk = 1'b1;
+      edge_time = edge_time + SPI_PERIOD / 2.0;
+      #(edge_time - $realtime);
+      spi_sclk = 1'b0;
+      edge_time = edge_time + SPI_PERIOD / 2.0;
+      #(edge_time - $realtime);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (!channel_reset_requested[ch])
+        model[ch].tick(core_cycle);
+    if (window_wanted && all_ready_cycle == 0 && model[0].frames_ready > 0 && model[1].frames_ready > 0 &&
+        model[2].frames_ready > 0 && model[3].frames_ready > 0)
+      all_ready_cycle <= core_cycle;
+  end
+
+  // DDR source: the rising phase is driven a quarter period before its edge, the falling phase after it
+
+  initial begin
+    realtime edge_time;
+    edge_time = 3.1;
+    #(edge_time);
+    forever begin
+      dmd_clk = 1'b1;
+      if (rst_n)
+        dmd_rises_after_reset = dmd_rises_after_reset + 1;
+      else
+        dmd_rises_after_reset = 0;
+      edge_time = edge_time + DMD_PERIOD / 4.0;
+      #(edge_time - $realtime);
+      dmd_data = falling_word;
+      edge_time = edge_time + DMD_PERIOD / 4.0;
+      #(edge_time - $realtime);
+      dmd_clk = 1'b0;
+      edge_time = edge_time + DMD_PERIOD / 4.0;
+      #(edge_time - $realtime);
+      drive_slot(edge_time + DMD_PERIOD / 4.0);
+      edge_time = edge_time + DMD_PERIOD / 4.0;
+      #(edge_time - $realtime);
+    end
+  end
+
+  function automatic bit in_window(realtime t, realtime start, realtime stop);
+    return t >= start && t <= stop;
+  endfunction
+
+  function automatic void drive_slot(realtime sample_time);
+    int ch;
+    bit send;
+    input_symbol_t symbol;
+    int unsigned junk;
+    ch = -1;
+    if (pattern.size() > 0) begin
+      ch = pattern[slot % pattern.size()];
+      slot++;
+    end
+    send = input_enabled && ch >= 0;
+    if (send)
+      send = input_queue[ch].size() > 0 && !in_window(sample_time, pause_start[ch], pause_end[ch]);
+    if (send)
+      send = !(input_queue[ch][0].strobe && in_window(sample_time, strobe_hold_start[ch], strobe_hold_end[ch]));
+    if (!send) begin
+      junk = next_random(CHANNELS);
+      dmd_valid = 1'b0;
+      dmd_data = junk[11:0];
+      falling_word = junk[23:12];
+      return;
+    end
+    symbol = input_queue[ch].pop_front();
+    dmd_valid = 1'b1;
+    dmd_data = {symbol.strobe, symbol.data[20:10]};
+    falling_word = {2'(ch), symbol.data[9:0]};
+    sent_count[ch]++;
+    accept_symbol(ch, symbol);
+  endfunction
+
+  // The first two dmd_clk rises after rst_n rises belong to the synchronizer, the third is the first sampled.
+  function automatic void accept_symbol(int ch, input_symbol_t symbol);
+    if (!rst_n || dmd_rises_after_reset < 2)
+      return;
+    if (input_reset_requested) begin
+      if (symbol.strobe)
+        strobes_in_input_reset++;
+      return;
+    end
+    if (channel_reset_requested[ch]) begin
+      model[ch].reset_drop();
+      return;
+    end
+    model[ch].symbol(symbol.strobe, symbol.data, core_cycle, register_config(ch));
+  endfunction
+
+  function automatic void push_interval(int ch, int count, int strobe_at, int interval_field);
+    input_symbol_t symbol;
+    int unsigned r;
+    for (int k = 0; k < count; k++) begin
+      r = next_random(ch);
+      symbol.strobe = (k == strobe_at);
+      if (random_payload)
+        symbol.data = r[20:0];
+      else
+        symbol.data = {r[0], r[5:1], 5'(interval_field), r[8:6], 7'(k)};
+      input_queue[ch].push_back(symbol);
+    end
+  endfunction
+
+  function automatic void push_stream(int ch, int intervals);
+    for (int i = 0; i < intervals; i++) begin
+      push_interval(ch, CODES, 0, stream_interval[ch] % stream_intervals);
+      stream_interval[ch]++;
+    end
+  endfunction
+
+  function automatic bit queues_empty();
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (input_queue[ch].size() > 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // SPI host, mode 0, on a free-running SCLK
+
+  task automatic spi_transfer(input bit read, input logic [6:0] address, input logic [15:0] data,
+                              input int cut, input bit [3:0] pause_mask, input bit [3:0] hold_mask,
+                              output logic [15:0] result);
+    logic [31:0] frame;
+    realtime rise_32;
+    frame = {read, address, 8'h00, data};
+    result = 16'h0000;
+    @(negedge spi_sclk);
+    rise_32 = $realtime + SPI_PERIOD / 2.0 + 31.0 * SPI_PERIOD;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      if (pause_mask[ch]) begin
+        pause_start[ch] = rise_32 - 600.0;
+        pause_end[ch] = rise_32 + 1000.0;
+      end
+      if (hold_mask[ch]) begin
+        strobe_hold_start[ch] = rise_32 - 1500.0;
+        strobe_hold_end[ch] = rise_32 + 1500.0;
+      end
+    end
+    spi_csn = 1'b0;
+    spi_mosi = frame[31];
+    for (int i = 1; i <= 32; i++) begin
+      #(SPI_PERIOD / 2.0 - 5.0);
+      if (i >= 17)
+        result[32 - i] = spi_miso;
+      @(posedge spi_sclk);
+      if (i == 32 && !read)
+        write_applied(address, data);
+      @(negedge spi_sclk);
+      if (i == cut)
+        break;
+      if (i < 32)
+        spi_mosi = frame[31 - i];
+    end
+    spi_csn = 1'b1;
+    spi_mosi = 1'b0;
+    repeat (3) @(posedge spi_sclk);
+  endtask
+
+  task automatic spi_write(input logic [6:0] address, input logic [15:0] data, input bit [3:0] pause_mask = 4'h0,
+                           input bit [3:0] hold_mask = 4'h0);
+    logic [15:0] unused;
+    spi_transfer(1'b0, address, data, 32, pause_mask, hold_mask, unused);
+  endtask
+
+  task automatic spi_read(input logic [6:0] address, output logic [15:0] data);
+    spi_transfer(1'b1, address, 16'h0000, 32, 4'h0, 4'h0, data);
+  endtask
+
+  task automatic read_check(input logic [6:0] address, input logic [15:0] expected, input string name);
+    logic [15:0] data;
+    spi_read(address, data);
+    if (data !== expected)
+      error($sformatf("register %s (0x%02h): expected 0x%04h, read 0x%04h", name, address, expected, data));
+  endtask
+
+  // register effects, applied at the 32nd SCLK rise of a write
+  function automatic void write_applied(logic [6:0] address, logic [15:0] data);
+    logic [15:0] previous;
+    int ch;
+    case (address)
+      ADDR_CONTROL: begin
+        previous = reg_control;
+        reg_control = {10'h000, data[5:0]};
+        if (data[0] && !previous[0]) begin
+          input_reset_requested = 1'b1;
+          strobes_in_input_reset = 0;
+          for (int c = 0; c < CHANNELS; c++)
+            model[c].unalign();
+        end
+        if (!data[0])
+          input_reset_requested = 1'b0;
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (data[c + 1] && !previous[c + 1]) begin
+            channel_reset_requested[c] = 1'b1;
+            channel_reset_time[c] = $realtime;
+          end
+          if (!data[c + 1] && previous[c + 1]) begin
+            channel_reset_requested[c] = 1'b0;
+            model[c].channel_reset(slot_open && !slot_junk && slot_expected.channel == c);
+          end
+        end
+        if (data[5] && !previous[5]) begin
+          output_hold = 1'b1;
+          output_hold_time = $realtime;
+        end
+        if (!data[5])
+          output_hold = 1'b0;
+      end
+      ADDR_FRAME:
+        reg_frame = {11'h000, data[4:0]};
+      ADDR_ALIGN:
+        for (int c = 0; c < CHANNELS; c++)
+          if (data[c])
+            model[c].unalign();
+      ADDR_CONFIG, ADDR_CONFIG + 7'd1, ADDR_CONFIG + 7'd2, ADDR_CONFIG + 7'd3: begin
+        ch = int'(address - ADDR_CONFIG);
+        reg_config[ch] = {5'h00, data[10:0]};
+      end
+      ADDR_IRQ_STATUS: begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (data[1 + c])
+            discards_at_clear[c] = model[c].frames_discarded;
+          if (data[5 + c])
+            overruns_at_clear[c] = model[c].frames_overrun;
+        end
+        if (data[9])
+          bist_done_flag = 1'b0;
+      end
+      ADDR_IRQ_ENABLE:
+        reg_irq_enable = {6'h00, data[9:0]};
+      ADDR_BIST_LAST:
+        reg_bist_last = {6'h00, data[9:0]};
+      default:
+        if (address == ADDR_INPUT_DROPS || (address >= ADDR_FRAMES_SENT && address < ADDR_SYMBOLS_DISCARDED + 7'd4))
+          counter_base[address] = model_count(address);
+    endcase
+  endfunction
+
+  function automatic int model_count(logic [6:0] address);
+    int ch;
+    ch = int'(address[1:0]);
+    if (address >= ADDR_SYMBOLS_DISCARDED && address < ADDR_SYMBOLS_DISCARDED + 7'd4)
+      return model[ch].symbols_discarded;
+    if (address >= ADDR_FRAMES_OVERRUN && address < ADDR_FRAMES_OVERRUN + 7'd4)
+      return model[ch].frames_overrun;
+    if (address >= ADDR_FRAMES_DISCARDED && address < ADDR_FRAMES_DISCARDED + 7'd4)
+      return model[ch].frames_discarded;
+    if (address >= ADDR_FRAMES_SENT && address < ADDR_FRAMES_SENT + 7'd4)
+      return model[ch].frames_sent;
+    return 0;
+  endfunction
+
+  function automatic logic [15:0] expected_counter(logic [6:0] address);
+    int value;
+    value = model_count(address) - counter_base[address];
+    if (value > 65535)
+      value = 65535;
+    return 16'(value);
+  endfunction
+
+  function automatic logic [15:0] expected_irq_status();
+    logic [15:0] bits;
+    bits = 16'h0000;
+    for (int c = 0; c < CHANNELS; c++) begin
+      bits[1 + c] = model[c].frames_discarded > discards_at_clear[c];
+      bits[5 + c] = model[c].frames_overrun > overruns_at_clear[c];
+    end
+    bits[9] = bist_done_flag;
+    return bits;
+  endfunction
+
+  task automatic check_resets_clear(input string when);
+    logic [15:0] data;
+    spi_read(ADDR_STATUS, data);
+    if (data[5:0] !== 6'h00)
+      error($sformatf("STATUS 0x%04h %s", data, when));
+  endtask
+
+  task automatic check_counters();
+    read_check(ADDR_INPUT_DROPS, 16'h0000, "INPUT_DROPS");
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_check(ADDR_FRAMES_SENT + 7'(c), expected_counter(ADDR_FRAMES_SENT + 7'(c)), $sformatf("FRAMES_SENT[%0d]", c));
+      read_check(ADDR_FRAMES_DISCARDED + 7'(c), expected_counter(ADDR_FRAMES_DISCARDED + 7'(c)),
+                 $sformatf("FRAMES_DISCARDED[%0d]", c));
+      read_check(ADDR_FRAMES_OVERRUN + 7'(c), expected_counter(ADDR_FRAMES_OVERRUN + 7'(c)),
+                 $sformatf("FRAMES_OVERRUN[%0d]", c));
+      read_check(ADDR_SYMBOLS_DISCARDED + 7'(c), expected_counter(ADDR_SYMBOLS_DISCARDED + 7'(c)),
+                 $sformatf("SYMBOLS_DISCARDED[%0d]", c));
+    end
+  endtask
+
+  task automatic wait_status(input logic [15:0] mask, input logic [15:0] value, input realtime limit, input string what);
+    logic [15:0] data;
+    realtime give_up;
+    give_up = $realtime + limit;
+    forever begin
+      spi_read(ADDR_STATUS, data);
+      if ((data & mask) == value)
+        return;
+      if ($realtime > give_up) begin
+        error($sformatf("STATUS 0x%04h never showed %s", data, what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic set_frame(input int intervals);
+    spi_write(ADDR_FRAME, 16'(intervals - 1), 4'h0, 4'hF);
+  endtask
+
+  task automatic set_channel(input int ch, input int codes, input int subframe, input bit trellis);
+    spi_write(ADDR_CONFIG + 7'(ch), {5'h00, trellis, 5'(subframe - 1), 5'(codes - 1)}, 4'h0, 4'hF);
+  endtask
+
+  // MAC receiver: outputs change after the mac_clk rise, so the value held before a rise is the one sampled
+
+  initial begin
+    logic held_valid;
+    logic held_sop;
+    logic [20:0] held_data;
+    bit held_live;
+    held_valid = 1'b0;
+    held_sop = 1'b0;
+    held_data = 21'h0;
+    held_live = 1'b0;
+    forever begin
+      @(negedge mac_clk);
+      held_valid = mac_valid;
+      held_sop = mac_sop;
+      held_data = mac_data;
+      held_live = rst_n && monitor_enabled;
+      @(posedge mac_clk);
+      if (held_live && rst_n && monitor_enabled)
+        mac_sample(held_valid, held_sop, held_data);
+    end
+  end
+
+  function automatic void mac_sample(logic valid, logic sop, logic [20:0] data);
+    if (^{valid, sop, data} === 1'bx) begin
+      error($sformatf("MAC outputs unknown: valid %b sop %b data %h", valid, sop, data));
+      return;
+    end
+    if (!valid) begin
+      if (sop)
+        error("mac_sop high without mac_valid");
+      if (last_mac_known && data !== last_mac_data)
+        error($sformatf("mac_data changed from %06h to %06h without mac_valid", last_mac_data, data));
+      return;
+    end
+    last_mac_data = data;
+    last_mac_known = 1'b1;
+    mac_words++;
+    if (window_started && !window_ended)
+      window_words++;
+    if (window_wanted && !window_started && all_ready_cycle > 0 && core_cycle >= all_ready_cycle + 40) begin
+      window_started = 1'b1;
+      window_first = $realtime;
+      window_first_cycle = core_cycle;
+      window_words = 1;
+    end
+    if (sop)
+      open_slot(data);
+    else if (!slot_open)
+      error($sformatf("symbol word %06h outside a mini-slot", data));
+    else if (!slot_junk)
+      slot_word(data);
+  endfunction
+
+  function automatic void open_slot(logic [20:0] tag);
+    int ch;
+    realtime margin;
+    if (slot_open && !slot_junk)
+      error($sformatf("tag %06h cuts the mini-slot of channel %0d frame_sequence %0d minislot %0d after %0d of %0d words",
+                      tag, slot_expected.channel, slot_expected.frame_sequence, slot_expected.index, slot_index,
+                      slot_expected.words.size()));
+    ch = int'(tag[20:19]);
+    margin = MARGIN_CYCLES * core_period;
+    slot_open = 1'b1;
+    slot_junk = 1'b0;
+    slot_index = 1;
+    slot_mismatches = 0;
+    tags_seen++;
+    last_tag_channel = ch;
+    last_tag_sequence = int'(tag[18:14]);
+    last_tag_index = int'(tag[13:7]);
+    if (!tag_parity_ok(tag))
+      error($sformatf("tag %06h has bad parity", tag));
+    if (output_hold && $realtime > output_hold_time + margin)
+      error($sformatf("%s starts while OUTPUT_RESET is held", tag_text(tag)));
+    if (channel_reset_requested[ch] && $realtime > channel_reset_time[ch] + margin)
+      error($sformatf("%s starts while CHANNEL_RESET[%0d] is held", tag_text(tag), ch));
+    if (window_started && !window_ended) begin
+      if (previous_tag_channel >= 0 && ch != (previous_tag_channel + 1) % CHANNELS)
+        error($sformatf("round robin: channel %0d follows channel %0d while all channels wait", ch,
+                        previous_tag_channel));
+      previous_tag_channel = ch;
+    end
+    if (model[ch].expected.size() == 0) begin
+      error($sformatf("unexpected %s", tag_text(tag)));
+      slot_junk = 1'b1;
+      return;
+    end
+    slot_expected = model[ch].expected[0];
+    if (slot_expected.words[0] !== tag)
+      error($sformatf("expected %s, received %s", tag_text(slot_expected.words[0]), tag_text(tag)));
+  endfunction
+
+  function automatic void slot_word(logic [20:0] data);
+    logic [20:0] expected;
+    int t;
+    int c;
+    expected = slot_expected.words[slot_index];
+    t = slot_expected.intervals[slot_index];
+    c = slot_expected.codes[slot_index];
+    if (data !== expected) begin
+      if (slot_mismatches == 0)
+        error($sformatf("channel %0d frame_sequence %0d minislot %0d word %0d (interval %0d code %0d): expected %06h, received %06h",
+                        slot_expected.channel, slot_expected.frame_sequence, slot_expected.index, slot_index, t, c,
+                        expected, data));
+      slot_mismatches++;
+    end else if (!random_payload) begin
+      if (int'(data[6:0]) != c)
+        error($sformatf("channel %0d symbol of code %0d drained as code %0d", slot_expected.channel, data[6:0], c));
+      if (slot_expected.phase_check && int'(data[14:10]) != t)
+        error($sformatf("channel %0d symbol of interval %0d drained as interval %0d", slot_expected.channel,
+                        data[14:10], t));
+    end
+    slot_index++;
+    if (slot_index == slot_expected.words.size())
+      close_slot();
+  endfunction
+
+  function automatic void close_slot();
+    int ch;
+    ch = slot_expected.channel;
+    slot_open = 1'b0;
+    if (slot_mismatches > 1)
+      $display("  %0d of %0d words of that mini-slot differ", slot_mismatches, slot_expected.words.size());
+    if (model[ch].expected.size() == 0 || model[ch].expected[0] != slot_expected) begin
+      error($sformatf("channel %0d mini-slot %0d finished after the model dropped it", ch, slot_expected.index));
+      return;
+    end
+    void'(model[ch].expected.pop_front());
+    model[ch].minislot_sent(slot_expected);
+    if (slot_expected.last && window_started && !window_ended) begin
+      window_ended = 1'b1;
+      window_last = $realtime;
+      window_last_cycle = core_cycle;
+    end
+  endfunction
+
+  function automatic void monitor_reset();
+    slot_open = 1'b0;
+    slot_junk = 1'b0;
+    last_mac_known = 1'b0;
+  endfunction
+
+  function automatic bit drained();
+    if (slot_open)
+      return 1'b0;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (model[ch].expected.size() > 0 || model[ch].waiting)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_drained(input realtime limit, input string what);
+    realtime give_up;
+    give_up = $realtime + limit;
+    while (!(queues_empty() && drained())) begin
+      if ($realtime > give_up) begin
+        for (int ch = 0; ch < CHANNELS; ch++)
+          if (model[ch].expected.size() > 0 || input_queue[ch].size() > 0)
+            error($sformatf("%s: channel %0d still has %0d symbols to send and %0d mini-slots to drain", what, ch,
+                            input_queue[ch].size(), model[ch].expected.size()));
+        if (slot_open)
+          error($sformatf("%s: a mini-slot of channel %0d is open", what, slot_expected.channel));
+        return;
+      end
+      repeat (64) @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_until(input realtime t);
+    if (t > $realtime)
+      #(t - $realtime);
+  endtask
+
+  task automatic wait_tag(input int ch, input int max_index, input realtime limit);
+    int seen;
+    realtime give_up;
+    seen = tags_seen;
+    give_up = $realtime + limit;
+    forever begin
+      @(posedge core_clk);
+      if (tags_seen != seen) begin
+        seen = tags_seen;
+        if ((ch < 0 || last_tag_channel == ch) && last_tag_index <= max_index)
+          return;
+      end
+      if ($realtime > give_up) begin
+        error($sformatf("no mini-slot of channel %0d came", ch));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_sent(input int ch, input int count);
+    while (sent_count[ch] < count)
+      @(posedge core_clk);
+  endtask
+
+  function automatic void expect_model(int ch, int sent, int discarded, int overrun, int symbols);
+    if (model[ch].frames_sent != sent || model[ch].frames_discarded != discarded ||
+        model[ch].frames_overrun != overrun || model[ch].symbols_discarded != symbols)
+      error($sformatf("channel %0d model counts sent %0d discarded %0d overrun %0d symbols %0d, the test plans %0d %0d %0d %0d",
+                      ch, model[ch].frames_sent, model[ch].frames_discarded, model[ch].frames_overrun,
+                      model[ch].symbols_discarded, sent, discarded, overrun, symbols));
+  endfunction
+
+  // reset and start-up
+
+  task automatic boot();
+    rst_n = 1'b0;
+    monitor_enabled = 1'b0;
+    reset_bench_model();
+    #(200.0);
+    release_reset();
+  endtask
+
+  task automatic release_reset();
+    @(posedge dmd_clk);
+    #(DMD_PERIOD / 4.0);
+    rst_n = 1'b1;
+    monitor_reset();
+    monitor_enabled = 1'b1;
+    repeat (2) @(posedge spi_sclk);
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    realtime mac_period;
+    real words_per_kcycle;
+    random_payload = 1'b1;
+    boot();
+    set_frame(32);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      set_channel(ch, 2, 32, 1'b0);
+    pattern = '{0, 1, 2, 3, -1};
+    stream_intervals = 32;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      push_stream(ch, 48);
+    window_wanted = 1'b1;
+    input_enabled = 1'b1;
+    while (!window_ended && $realtime < 1_600_000.0)
+      repeat (256) @(posedge core_clk);
+    if (!window_ended)
+      error("the full-drain window never closed");
+    input_enabled = 1'b0;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      input_queue[ch].delete();
+    wait_drained(200_000.0, "workload drain");
+
+    mac_period = 2.0 * core_period;
+    // core cycles are counted, not derived from time, since the period is not a whole
+    // number of picoseconds
+    words_per_kcycle = 1000.0 * real'(window_words) / real'(window_last_cycle - window_first_cycle + 2);
+    $display("FIGURE drain_words_per_kcycle %0.1f", words_per_kcycle);
+    $display("FIGURE full_drain_start_ns %0.1f", window_first - mac_period);
+    $display("FIGURE full_drain_end_ns %0.1f", window_last);
+    if (words_per_kcycle < 500.0)
+      error($sformatf("drain rate %0.1f words per 1000 core cycles is below a full bus", words_per_kcycle));
+    for (int ch = 0; ch < CHANNELS; ch++)
+      expect_model(ch, 1, 0, 0, 0);
+    check_counters();
+  endtask
+
+  task automatic run_orderings();
+    int codes [3][CHANNELS] = '{'{2, 3, 5, 7}, '{1, 32, 6, 9}, '{4, 31, 1, 32}};
+    int subframes [3][CHANNELS] = '{'{5, 5, 8, 32}, '{2, 5, 4, 1}, '{32, 1, 1, 2}};
+    bit trellis [3][CHANNELS] = '{'{1'b0, 1'b1, 1'b1, 1'b0}, '{1'b1, 1'b0, 1'b0, 1'b1}, '{1'b1, 1'b0, 1'b0, 1'b1}};
+    int intervals [3] = '{32, 5, 1};
+    int frames [3] = '{1, 2, 2};
+    int sent;
+    boot();
+    pattern = '{0, 1, 2, 3};
+    sent = 0;
+    for (int phase = 0; phase < 3; phase++) begin
+      set_frame(intervals[phase]);
+      for (int ch = 0; ch < CHANNELS; ch++)
+        set_channel(ch, codes[phase][ch], subframes[phase][ch], trellis[phase][ch]);
+      stream_intervals = intervals[phase];
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        stream_interval[ch] = 0;
+        model[ch].phase_check = 1'b1;
+        push_stream(ch, intervals[phase] * frames[phase]);
+      end
+      input_enabled = 1'b1;
+      wait_drained(1_500_000.0, $sformatf("orderings phase %0d", phase));
+      sent = sent + frames[phase];
+      for (int ch = 0; ch < CHANNELS; ch++)
+        expect_model(ch, sent, 0, 0, 0);
+    end
+    check_counters();
+  endtask
+
+  task automatic run_minislot_mix();
+    boot();
+    set_frame(32);
+    set_channel(0, 1, 32, 1'b0);
+    set_channel(1, 32, 32, 1'b1);
+    set_channel(2, 32, 8, 1'b0);
+    set_channel(3, 32, 32, 1'b0);
+    pattern = '{0, 1, 2, 3, -1};
+    stream_intervals = 32;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      model[ch].phase_check = 1'b1;
+      push_stream(ch, 66);
+    end
+    input_enabled = 1'b1;
+    wait_drained(3_000_000.0, "minislot_mix");
+    for (int ch = 0; ch < CHANNELS; ch++)
+      expect_model(ch, 2, 0, 0, 0);
+    check_counters();
+  endtask
+
+  task automatic run_framing();
+    boot();
+    spi_write(ADDR_IRQ_ENABLE, 16'h001E);
+    set_frame(3);
+    set_channel(0, 4, 2, 1'b0);
+    set_channel(1, 4, 2, 1'b1);
+    set_channel(2, 5, 3, 1'b0);
+    set_channel(3, 4, 1, 1'b1);
+    pattern = '{0, 1, 2, 3, -1};
+    stream_intervals = 3;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      model[ch].phase_check = 1'b1;
+      push_interval(ch, 5 + ch, -1, 31);
+      push_stream(ch, 3);
+    end
+
+    // missing strobe, then one lost symbol
+    push_interval(0, 128, 0, 0);
+    push_interval(0, 128, -1, 1);
+    push_interval(0, 128, 0, 2);
+    push_stream(0, 3);
+    push_interval(0, 128, 0, 0);
+    push_interval(0, 127, 0, 1);
+    push_interval(0, 128, 0, 2);
+    push_stream(0, 6);
+
+    // one extra symbol, then a strobe late by 63 codes
+    push_interval(1, 129, 0, 0);
+    push_interval(1, 128, 0, 1);
+    push_interval(1, 128, 0, 2);
+    push_stream(1, 3);
+    push_interval(1, 128, 0, 0);
+    push_interval(1, 191, 0, 1);
+    push_interval(1, 128, 0, 2);
+    push_stream(1, 6);
+
+    // interval cut to 64 codes, then a short last interval
+    push_interval(2, 128, 0, 0);
+    push_interval(2, 64, 0, 1);
+    push_interval(2, 128, 0, 2);
+    push_stream(2, 3);
+    push_interval(2, 128, 0, 0);
+    push_interval(2, 128, 0, 1);
+    push_interval(2, 100, 0, 2);
+    push_stream(2, 6);
+
+    // long last interval loses two frames, then a strobe misplaced by three codes
+    push_interval(3, 128, 0, 0);
+    push_interval(3, 128, 0, 1);
+    push_interval(3, 133, 0, 2);
+    push_stream(3, 6);
+    push_interval(3, 128, 0, 0);
+    push_interval(3, 128, 3, 1);
+    push_interval(3, 128, 0, 2);
+    push_stream(3, 3);
+
+    input_enabled = 1'b1;
+    wait_drained(1_500_000.0, "framing");
+    expect_model(0, 4, 2, 0, 5);
+    expect_model(1, 4, 2, 0, 6);
+    expect_model(2, 4, 2, 0, 7);
+    expect_model(3, 3, 3, 0, 8);
+    check_counters();
+
+    read_check(ADDR_IRQ_STATUS, expected_irq_status(), "IRQ_STATUS");
+    if (irq !== 1'b1)
+      error("irq low with frame-discarded interrupts pending and enabled");
+    spi_write(ADDR_IRQ_STATUS, 16'h0002);
+    read_check(ADDR_IRQ_STATUS, expected_irq_status(), "IRQ_STATUS after clearing bit 1");
+    if (irq !== 1'b1)
+      error("irq low with three interrupts still pending");
+    spi_write(ADDR_IRQ_ENABLE, 16'h0002);
+    repeat (8) @(posedge core_clk);
+    if (irq !== 1'b0)
+      error("irq high with only a cleared interrupt enabled");
+    spi_write(ADDR_IRQ_STATUS, 16'h001C);
+    read_check(ADDR_IRQ_STATUS, 16'h0000, "IRQ_STATUS after clearing");
+  endtask
+
+  task automatic run_overrun_config();
+    logic [15:0] data;
+    boot();
+    set_frame(2);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      set_channel(ch, 4, 2, 1'b0);
+    pattern = '{0, 1, 2, 3, -1};
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      stream_intervals = 2;
+      stream_interval[ch] = 0;
+      push_stream(ch, 8);
+      stream_intervals = 3;
+      stream_interval[ch] = 0;
+      push_stream(ch, 9);
+    end
+    input_enabled = 1'b1;
+
+    // hold the drain from the middle of the second frame until the fourth has started
+    wait_tag(-1, 127, 400_000.0);
+    while (last_tag_sequence != 1)
+      wait_tag(-1, 127, 400_000.0);
+    spi_write(ADDR_CONTROL, 16'h0020);
+    wait_status(16'h0020, 16'h0020, 50_000.0, "OUTPUT_RESET effective");
+    for (int ch = 0; ch < CHANNELS; ch++)
+      while (model[ch].frames_started < 4)
+        @(posedge core_clk);
+    spi_read(ADDR_STATUS, data);
+    if (data[9:5] !== 5'b11111)
+      error($sformatf("STATUS 0x%04h while the drain is held with frames ready", data));
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (model[ch].frames_overrun != 1)
+        error($sformatf("channel %0d: the test meant its fourth frame to overrun", ch));
+    spi_write(ADDR_CONTROL, 16'h0000);
+    check_resets_clear("right after OUTPUT_RESET ends");
+
+    // the fifth frame and later take the new configuration
+    set_frame(3);
+    set_channel(0, 2, 3, 1'b1);
+    set_channel(1, 8, 1, 1'b0);
+    set_channel(2, 3, 2, 1'b1);
+    set_channel(3, 16, 3, 1'b0);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      model[ch].phase_check = 1'b1;
+    wait_drained(1_000_000.0, "overrun_config");
+    for (int ch = 0; ch < CHANNELS; ch++)
+      expect_model(ch, 6, 0, 1, 0);
+    check_counters();
+    read_check(ADDR_IRQ_STATUS, expected_irq_status(), "IRQ_STATUS");
+  endtask
+
+  task automatic run_reset_chip();
+    logic [15:0] data;
+    boot();
+    spi_write(ADDR_IRQ_ENABLE, 16'h03FF);
+    spi_write(ADDR_BIST_LAST, 16'h0005);
+    set_frame(2);
+    set_channel(0, 8, 1, 1'b1);
+    set_channel(1, 8, 1, 1'b1);
+    set_channel(2, 8, 1, 1'b0);
+    set_channel(3, 8, 1, 1'b0);
+    pattern = '{0, 1, 2, 3, -1};
+    stream_intervals = 2;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      model[ch].phase_check = 1'b1;
+      push_stream(ch, 8);
+    end
+    input_enabled = 1'b1;
+    wait_tag(-1, 127, 400_000.0);
+    while (last_tag_sequence != 1)
+      wait_tag(-1, 127, 400_000.0);
+    #(2000.0);
+
+    // chip reset in mid-traffic; the source keeps sending throughout
+    @(posedge dmd_clk);
+    #(DMD_PERIOD / 4.0);
+    rst_n = 1'b0;
+    monitor_enabled = 1'b0;
+    reset_bench_model();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      input_queue[ch].delete();
+      push_interval(ch, 150 + 7 * ch, -1, 31);
+      stream_interval[ch] = 0;
+      model[ch].phase_check = 1'b1;
+      push_stream(ch, 6);
+    end
+    repeat (3) begin
+      #(150.0);
+      if (mac_valid !== 1'b0 || mac_sop !== 1'b0 || irq !== 1'b0)
+        error($sformatf("outputs in reset: mac_valid %b mac_sop %b irq %b", mac_valid, mac_sop, irq));
+    end
+    release_reset();
+
+    // first SPI transfer right after the SPI domain leaves reset
+    set_frame(2);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      set_channel(ch, 4, 2, ch[0]);
+    read_check(ADDR_ID, 16'hDF01, "ID");
+    read_check(ADDR_FRAME, 16'h0001, "FRAME");
+    read_check(ADDR_IRQ_ENABLE, 16'h0000, "IRQ_ENABLE after reset");
+    read_check(ADDR_BIST_LAST, 16'h03FF, "BIST_LAST_ADDR after reset");
+    read_check(ADDR_CONTROL, 16'h0000, "CONTROL after reset");
+    wait_drained(1_000_000.0, "reset_chip");
+    for (int ch = 0; ch < CHANNELS; ch++)
+      expect_model(ch, 3, 0, 0, model[ch].symbols_discarded);
+    check_counters();
+  endtask
+
+  task automatic run_reset_input();
+    logic [15:0] data;
+    boot();
+    set_frame(3);
+    set_channel(0, 2, 3, 1'b0);
+    set_channel(1, 2, 3, 1'b1);
+    set_channel(2, 4, 2, 1'b0);
+    set_channel(3, 2, 3, 1'b0);
+    pattern = '{0, 1, 2, 3, -1};
+    stream_intervals = 3;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      model[ch].phase_check = 1'b1;
+      push_stream(ch, 18);
+    end
+    input_enabled = 1'b1;
+
+    // INPUT_RESET across the strobe of the second interval of the second frame
+    // the reset write lands about 17 symbols of a channel after this point and the clearing
+    // write about 17 later, so the strobe of symbol 4 * CODES falls inside
+    wait_sent(3, 4 * CODES - 25);
+    spi_write(ADDR_CONTROL, 16'h0001, 4'hF);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      model[ch].phase_check = 1'b0;
+    spi_write(ADDR_CONTROL, 16'h0000, 4'hF);
+    check_resets_clear("right after INPUT_RESET ends");
+    if (strobes_in_input_reset != CHANNELS)
+      error($sformatf("the test meant %0d strobes to fall in INPUT_RESET, %0d did", CHANNELS, strobes_in_input_reset));
+
+    // realign channels 0 to 2 during the last interval of the fourth frame, channel 3 stays shifted
+    wait_sent(2, 11 * CODES + 10);
+    spi_write(ADDR_ALIGN, 16'h0007, 4'h7);
+    read_check(ADDR_ALIGN, 16'h0000, "ALIGN");
+    for (int ch = 0; ch < 3; ch++)
+      model[ch].phase_check = 1'b1;
+    wait_drained(1_000_000.0, "reset_input");
+    for (int ch = 0; ch < 3; ch++)
+      expect_model(ch, 5, 2, 0, model[ch].symbols_discarded);
+    expect_model(3, 5, 1, 0, model[3].symbols_discarded);
+    check_counters();
+  endtask
+
+  task automatic reset_one_channel(input int ch);
+    logic [15:0] data;
+    wait_tag(ch, 2, 400_000.0);
+    spi_write(ADDR_CONTROL, 16'(1 << (ch + 1)), 4'(1 << ch));
+    wait_status(16'(1 << (ch + 1)), 16'(1 << (ch + 1)), 60_000.0, $sformatf("CHANNEL_RESET[%0d] effective", ch));
+    #(2000.0);
+    spi_write(ADDR_CONTROL, 16'h0000, 4'h0, 4'(1 << ch));
+    check_resets_clear($sformatf("right after CHANNEL_RESET[%0d] ends", ch));
+    model[ch].phase_check = 1'b0;
+  endtask
+
+  task automatic run_reset_channel();
+    boot();
+    set_frame(8);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      set_channel(ch, 32, 8 >> ch[0], ch[0]);
+    pattern = '{0, 1, 2, 3};
+    stream_intervals = 8;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      model[ch].phase_check = 1'b1;
+      push_stream(ch, 16);
+    end
+    input_enabled = 1'b1;
+    reset_one_channel(0);
+    reset_one_channel(2);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      push_stream(ch, 10);
+    reset_one_channel(1);
+    reset_one_channel(3);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      push_stream(ch, 10);
+    wait_drained(1_000_000.0, "reset_channel");
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (model[ch].frames_sent < 2)
+        error($sformatf("channel %0d: the test meant a frame to drain after its reset", ch));
+    check_counters();
+  endtask
+
+  task automatic run_reset_output();
+    boot();
+    set_frame(4);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      set_channel(ch, 32, 4, ch[0]);
+    pattern = '{0, 1, 2, 3, -1};
+    stream_intervals = 4;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      model[ch].phase_check = 1'b1;
+      push_stream(ch, 12);
+    end
+    input_enabled = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      wait_tag(-1, 127, 400_000.0);
+      while (last_tag_sequence != round)
+        wait_tag(-1, 127, 400_000.0);
+      #(2000.0);
+      spi_write(ADDR_CONTROL, 16'h0020);
+      wait_status(16'h0020, 16'h0020, 50_000.0, "OUTPUT_RESET effective");
+      #(10_000.0 * (round + 1));
+      spi_write(ADDR_CONTROL, 16'h0000);
+      check_resets_clear("right after OUTPUT_RESET ends");
+    end
+    wait_drained(1_000_000.0, "reset_output");
+    for (int ch = 0; ch < CHANNELS; ch++)
+      expect_model(ch, 3, 0, 0, 0);
+    check_counters();
+  endtask
+
+  task automatic run_spi();
+    logic [15:0] data;
+    logic [6:0] unlisted [10] = '{7'h0C, 7'h0D, 7'h0F, 7'h23, 7'h2F, 7'h40, 7'h41, 7'h48, 7'h61, 7'h7F};
+    boot();
+
+    // reset values
+    read_check(ADDR_ID, 16'hDF01, "ID");
+    read_check(ADDR_CONTROL, 16'h0000, "CONTROL");
+    read_check(ADDR_FRAME, 16'h001F, "FRAME");
+    read_check(ADDR_ALIGN, 16'h0000, "ALIGN");
+    for (int c = 0; c < CHANNELS; c++)
+      read_check(ADDR_CONFIG + 7'(c), CONFIG_RESET, $sformatf("CHANNEL_CONFIG[%0d]", c));
+    read_check(ADDR_STATUS, 16'h0000, "STATUS");
+    read_check(ADDR_IRQ_STATUS, 16'h0000, "IRQ_STATUS");
+    read_check(ADDR_IRQ_ENABLE, 16'h0000, "IRQ_ENABLE");
+    read_check(ADDR_BIST_STATUS, 16'h0000, "BIST_STATUS");
+    read_check(ADDR_BIST_LAST, 16'h03FF, "BIST_LAST_ADDR");
+    check_counters();
+
+    // read and write, unused bits read zero
+    for (int c = 0; c < CHANNELS; c++) begin
+      spi_write(ADDR_CONFIG + 7'(c), 16'hFAAA >> c);
+      read_check(ADDR_CONFIG + 7'(c), (16'hFAAA >> c) & 16'h07FF, $sformatf("CHANNEL_CONFIG[%0d]", c));
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      spi_write(ADDR_CONFIG + 7'(c), 16'h0555 << c);
+      read_check(ADDR_CONFIG + 7'(c), (16'h0555 << c) & 16'h07FF, $sformatf("CHANNEL_CONFIG[%0d]", c));
+    end
+    spi_write(ADDR_FRAME, 16'hFFEA);
+    read_check(ADDR_FRAME, 16'h000A, "FRAME");
+    spi_write(ADDR_FRAME, 16'h0015);
+    read_check(ADDR_FRAME, 16'h0015, "FRAME");
+    spi_write(ADDR_IRQ_ENABLE, 16'hFD55);
+    read_check(ADDR_IRQ_ENABLE, 16'h0155, "IRQ_ENABLE");
+    spi_write(ADDR_IRQ_ENABLE, 16'h02AA);
+    read_check(ADDR_IRQ_ENABLE, 16'h02AA, "IRQ_ENABLE");
+    spi_write(ADDR_BIST_LAST, 16'hFEAA);
+    read_check(ADDR_BIST_LAST, 16'h02AA, "BIST_LAST_ADDR");
+    spi_write(ADDR_BIST_LAST, 16'h0155);
+    read_check(ADDR_BIST_LAST, 16'h0155, "BIST_LAST_ADDR");
+
+    // every reset bit at once, then released
+    spi_write(ADDR_CONTROL, 16'hFFFF);
+    read_check(ADDR_CONTROL, 16'h003F, "CONTROL");
+    wait_status(16'h003F, 16'h003F, 20_000.0, "every reset effective");
+    spi_write(ADDR_CONTROL, 16'h0000);
+    read_check(ADDR_STATUS, 16'h0000, "STATUS after the resets");
+
+    // read-only and write-only registers
+    spi_write(ADDR_ID, 16'h0000);
+    read_check(ADDR_ID, 16'hDF01, "ID after a write");
+    spi_write(ADDR_STATUS, 16'hFFFF);
+    read_check(ADDR_STATUS, 16'h0000, "STATUS after a write");
+    spi_write(ADDR_BIST_STATUS, 16'hFFFF);
+    read_check(ADDR_BIST_STATUS, 16'h0000, "BIST_STATUS after a write");
+    spi_write(ADDR_ALIGN, 16'h0000);
+    read_check(ADDR_ALIGN, 16'h0000, "ALIGN");
+
+    // unlisted addresses
+    foreach (unlisted[i]) begin
+      spi_write(unlisted[i], 16'hFFFF);
+      read_check(unlisted[i], 16'h0000, $sformatf("unlisted 0x%02h", unlisted[i]));
+    end
+    read_check(ADDR_CONTROL, 16'h0000, "CONTROL after unlisted writes");
+    read_check(ADDR_FRAME, 16'h0015, "FRAME after unlisted writes");
+    read_check(ADDR_IRQ_ENABLE, 16'h02AA, "IRQ_ENABLE after unlisted writes");
+    read_check(ADDR_STATUS, 16'h0000, "STATUS after unlisted writes");
+
+    // transfers cut short by CSN
+    spi_transfer(1'b0, ADDR_FRAME, 16'h0007, 20, 4'h0, 4'h0, data);
+    spi_transfer(1'b0, ADDR_FRAME, 16'h0007, 31, 4'h0, 4'h0, data);
+    spi_transfer(1'b1, ADDR_FRAME, 16'h0000, 12, 4'h0, 4'h0, data);
+    read_check(ADDR_FRAME, 16'h0015, "FRAME after cut transfers");
+    spi_transfer(1'b0, ADDR_CONTROL, 16'h0001, 4, 4'h0, 4'h0, data);
+    read_check(ADDR_CONTROL, 16'h0000, "CONTROL after a cut transfer");
+
+    // counters and interrupts from one-interval frames
+    set_frame(1);
+    for (int c = 0; c < CHANNELS; c++)
+      set_channel(c, 32, 1, 1'b0);
+    spi_write(ADDR_IRQ_ENABLE, 16'h0000);
+    pattern = '{0, 1, 2, 3};
+    stream_intervals = 1;
+    push_interval(0, 300, -1, 0);
+    push_stream(0, 2);
+    push_interval(1, 128, 0, 0);
+    push_interval(1, 100, 0, 0);
+    push_stream(1, 1);
+    push_interval(2, 17, -1, 0);
+    push_stream(2, 1);
+    input_enabled = 1'b1;
+    wait_drained(200_000.0, "spi traffic");
+    spi_write(ADDR_CONTROL, 16'h0020);
+    wait_status(16'h0020, 16'h0020, 20_000.0, "OUTPUT_RESET effective");
+    push_stream(3, 3);
+    while (input_queue[3].size() > 0)
+      @(posedge core_clk);
+    #(2000.0);
+    spi_write(ADDR_CONTROL, 16'h0000);
+    wait_drained(200_000.0, "spi overrun traffic");
+    expect_model(0, 2, 0, 0, 300);
+    expect_model(1, 2, 1, 0, 0);
+    expect_model(2, 1, 0, 0, 17);
+    expect_model(3, 2, 0, 1, 0);
+    check_counters();
+
+    read_check(ADDR_IRQ_STATUS, 16'h0104, "IRQ_STATUS");
+    if (irq !== 1'b0)
+      error("irq high with every interrupt disabled");
+    spi_write(ADDR_IRQ_ENABLE, 16'h0100);
+    repeat (8) @(posedge core_clk);
+    if (irq !== 1'b1)
+      error("irq low with the overrun interrupt pending and enabled");
+    spi_write(ADDR_IRQ_STATUS, 16'h02FB);
+    read_check(ADDR_IRQ_STATUS, 16'h0104, "IRQ_STATUS after clearing other bits");
+    spi_write(ADDR_IRQ_STATUS, 16'h0100);
+    read_check(ADDR_IRQ_STATUS, 16'h0004, "IRQ_STATUS after clearing bit 8");
+    repeat (8) @(posedge core_clk);
+    if (irq !== 1'b0)
+      error("irq high after its interrupt was cleared");
+
+    // write clears a counter
+    spi_write(ADDR_SYMBOLS_DISCARDED, 16'h1234);
+    spi_write(ADDR_FRAMES_SENT + 7'd3, 16'h0000);
+    spi_write(ADDR_FRAMES_DISCARDED + 7'd1, 16'h0000);
+    spi_write(ADDR_FRAMES_OVERRUN + 7'd3, 16'h0000);
+    spi_write(ADDR_INPUT_DROPS, 16'h0000);
+    check_counters();
+  endtask
+
+  task automatic run_bist();
+    logic [15:0] data;
+    logic [63:0] signature;
+    int last_rows [2] = '{15, 15};
+    boot();
+    set_frame(1);
+    spi_write(ADDR_IRQ_ENABLE, 16'h0200);
+    pattern = '{0, 1, 2, 3};
+    stream_intervals = 1;
+    push_stream(0, 2);
+    input_enabled = 1'b1;
+
+    // refused while the channels run
+    spi_write(ADDR_BIST_LAST, 16'h000F);
+    spi_write(ADDR_BIST_CONTROL, 16'h0001);
+    spi_read(ADDR_BIST_STATUS, data);
+    if (data[3:0] !== 4'b1000)
+      error($sformatf("BIST_STATUS 0x%04h after a start with the channels running", data));
+    wait_drained(200_000.0, "bist traffic");
+
+    spi_write(ADDR_CONTROL, 16'h001E);
+    wait_status(16'h001E, 16'h001E, 20_000.0, "every channel in reset");
+    for (int run = 0; run < 2; run++) begin
+      spi_write(ADDR_BIST_LAST, 16'(last_rows[run]));
+      spi_write(ADDR_BIST_CONTROL, 16'h0001);
+      spi_read(ADDR_BIST_STATUS, data);
+      if (data[0] !== 1'b1)
+        error($sformatf("BIST_STATUS 0x%04h right after start", data));
+      do
+        spi_read(ADDR_BIST_STATUS, data);
+      while (data[0] === 1'b1 && $realtime < 2_000_000.0);
+      if (data[1:0] !== 2'b10)
+        error($sformatf("BIST_STATUS 0x%04h at the end of a run", data));
+      bist_done_flag = 1'b1;
+      read_check(ADDR_IRQ_STATUS, expected_irq_status(), "IRQ_STATUS after BIST");
+      if (irq !== 1'b1)
+        error("irq low after BIST done");
+      spi_write(ADDR_IRQ_STATUS, 16'h0200);
+      signature = bist_signature(last_rows[run]);
+      for (int c = 0; c < CHANNELS; c++)
+        for (int k = 0; k < 4; k++)
+          read_check(ADDR_SIGNATURE + 7'(4 * c + k), signature[16 * k +: 16],
+                     $sformatf("BIST_SIGNATURE[%0d][%0d]", c, k));
+      if (run == 0) begin
+        spi_write(ADDR_BIST_LAST, 16'h03FF);
+        spi_write(ADDR_BIST_CONTROL, 16'h0001);
+        spi_write(ADDR_BIST_CONTROL, 16'h0002);
+        spi_read(ADDR_BIST_STATUS, data);
+        if (data[0] !== 1'b0 || data[2] !== 1'b1)
+          error($sformatf("BIST_STATUS 0x%04h after abort", data));
+      end
+    end
+
+    // the datapath works again after the test
+    spi_write(ADDR_CONTROL, 16'h0000);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      push_stream(ch, 2);
+    wait_drained(200_000.0, "traffic after BIST");
+    check_counters();
+  endtask
+
+  initial begin
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      model[ch] = new(ch);
+      reg_config[ch] = CONFIG_RESET;
+      channel_reset_requested[ch] = 1'b0;
+      channel_reset_time[ch] = 0.0;
+      discards_at_clear[ch] = 0;
+      overruns_at_clear[ch] = 0;
+      sent_count[ch] = 0;
+      stream_interval[ch] = 0;
+      pause_start[ch] = -1.0;
+      pause_end[ch] = -1.0;
+      strobe_hold_start[ch] = -1.0;
+      strobe_hold_end[ch] = -1.0;
+      random_state[ch] = 32'h1234_5678 + 32'h9E37_79B9 * (ch + 1);
+    end
+    random_state[CHANNELS] = 32'h0BAD_5EED;
+    for (int a = 0; a < 128; a++)
+      counter_base[a] = 0;
+    errors = 0;
+    slot_expected = null;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    case (test_name)
+      "workload": run_workload();
+      "orderings": run_orderings();
+      "minislot_mix": run_minislot_mix();
+      "framing": run_framing();
+      "overrun_config": run_overrun_config();
+      "reset_chip": run_reset_chip();
+      "reset_input": run_reset_input();
+      "reset_channel": run_reset_channel();
+      "reset_output": run_reset_output();
+      "spi": run_spi();
+      "bist": run_bist();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    error("watchdog expired");
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
