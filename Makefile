@@ -28,3 +28,17 @@ signoff:
 
 clean:
 	rm -rf build/orfs build/signoff
+
+# scan
+ORFS_WORK ?= $(CURDIR)/build/orfs
+
+.PHONY: chain_check scan_description shift_sim
+
+chain_check: place
+	ORFS_WORK=$(ORFS_WORK) openroad -no_init -threads 4 -exit scripts/check_chains.tcl
+
+scan_description: place
+	ORFS_WORK=$(ORFS_WORK) openroad -no_init -threads 4 -exit scripts/scan_description.tcl
+
+shift_sim: scan_description
+	ORFS_WORK=$(ORFS_WORK) scripts/shift_sim/run.sh

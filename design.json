@@ -24,6 +24,7 @@
     "rtl/dfr_regs.sv",
     "rtl/dfr_reset_sync.sv",
     "rtl/dfr_spi_slave.sv",
+    "rtl/dfr_scan_enable.sv",
     "rtl/dfr_sram_bank.sv",
     "rtl/dfr_sync2.sv",
     "rtl/dfr_write_buffer.sv",

@@ -28,6 +28,8 @@ module dfr_clock_reset (
     logic [1:0]  phase;
     scan_state_t scan_state;
     logic [3:0]  gate_enable;
+    logic        shift;
+    logic        scan_enable;
     logic        mac_div_q;
     logic        dmd_clk_n;
     logic        dmd_reset_n;
@@ -63,11 +65,22 @@ module dfr_clock_reset (
         end
     end
 
+    // scan enable of the flops
+    // The stitch connects every SCE pin to this buffer.  It follows the registered shift
+    // state rather than the scan_en pin, because the pin is sampled on the edge that is
+    // group 3's last shift pulse and would turn that pulse into a capture.
+    assign shift = scan_state == SCAN_SHIFT;
+
+    dfr_scan_enable u_scan_enable (
+        .shift       (shift),
+        .scan_enable (scan_enable)
+    );
+
     // group enables
     always_comb begin
         for (int g = 0; g < 4; g++) begin
             gate_enable[g] = !test_mode
-                || (scan_state == SCAN_SHIFT && phase == 2'(g + 3))
+                || (shift && phase == 2'(g + 3))
                 || (scan_state == SCAN_CAPTURE && phase == 2'd3);
         end
     end

@@ -37,6 +37,17 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 modes = ["shift", "capture"]
 
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup_*"]
+reason = "lockup latches between clock subtrees of one scan group, open while the source clock is low"
+
+[[inserted]]
+hold = { test_mode = 0, scan_en = 0 }
+ports = ["mac_data[0]", "mac_data[1]", "mac_data[2]", "mac_data[3]", "mac_data[4]", "mac_data[5]", "mac_data[6]", "mac_data[7]", "dmd_data[0]", "dmd_data[1]", "dmd_data[2]", "dmd_data[3]", "dmd_data[4]", "dmd_data[5]", "dmd_data[6]", "dmd_data[7]"]
+stage = "layout"
+reason = "the chains, their lockup latches and the scan-out muxes on mac_data[7:0] are stitched after global placement; dmd_data[7:0] gain the scan inputs"
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 

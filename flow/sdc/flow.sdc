@@ -78,3 +78,12 @@ if {![info exists test_pins_held] || !$test_pins_held} {
   set_false_path -from [get_ports {dmd_data[*] dmd_valid spi_mosi spi_csn}] -to [get_clocks core_clk]
   set_false_path -from [get_clocks core_clk] -to [get_ports spi_miso]
 }
+
+# scan paths that only the test modes use
+# The chains enter the SPI flops from dmd_data and leave through the scan-out
+# muxes.  spi_sclk is replaced by scan_g0 in the test modes, and test_mode is
+# static, so neither path exists while these clocks run; shift.sdc times both.
+if {![info exists test_pins_held] || !$test_pins_held} {
+  set_false_path -from [get_ports {dmd_data[*]}] -to [get_clocks spi_sclk]
+  set_false_path -from [get_ports test_mode] -to [get_ports {mac_data[*]}]
+}
