@@ -72,8 +72,10 @@ samples the old bit however late the source clock arrives.
 Each scan output passes a mux in front of its output pad (``u_scan_out_<c>``,
 ``sg13g2_mux2_1``). Its ``A0`` carries the functional ``mac_data[c]``, ``A1`` the last flop of
 chain c, and ``S`` is ``test_mode``. The scan inputs are the ``p2c`` nets of the
-``dmd_data[7:0]`` input pads, which also feed the DDR capture registers. The ``scan_en`` pad
-drives the ``SCE`` pin of every scan flop through the buffer tree that repair builds.
+``dmd_data[7:0]`` input pads, which also feed the DDR capture registers. The ``SCE`` pin of
+every scan flop is driven from the registered shift state of ``dfr_clock_reset`` through its
+buffer ``u_core/u_clock_reset/u_scan_enable/u_cell`` and the tree that repair builds, not from
+the ``scan_en`` pad.
 
 In the current netlist the chains are as follows.
 
@@ -220,12 +222,10 @@ The strobe of cycle k + N + 3 + j shows position L + 1 - j of a chain of length 
 therefore has a whole tester cycle (39 ns) between its last shift and the capture, and between
 the capture and its first shift.
 
-Because ``scan_en`` reaches ``SCE`` directly, edge 4 of the last load cycle is at once the
-last shift of group 3 and the edge that must see ``scan_en`` low. Group 3 then captures at that
-edge in place of its last shift. The shift simulation shows this on chains 6 and 7. Until
-``SCE`` is driven from the registered shift state, the patterns of group 3 are not valid.
-With ``SCE`` on the shift-state register instead, which changes at edge 4 after group 3 has
-sampled it, the same simulation passes on every chain.
+The ``scan_en`` pin is sampled at edge 4, which is also the last shift of group 3 in a load.
+``SCE`` therefore follows the registered shift state, which changes at that edge only after
+group 3 has shifted on its old value. Driven from the pin, group 3 would capture in place of its
+last shift, as the shift simulation showed on chains 6 and 7 before the change.
 
 The capture registers behind the SRAMs load ``A_DOUT``, which is undriven in test mode, so
 those registers and the MISRs capture an unknown value and must be masked.

@@ -22,7 +22,7 @@ step() {
 }
 
 step "sign-off: lock, design, bench, mutants" \
-    signoff run $config --only lock,design,bench,goals --out build/signoff/ci -j "${NUM_CORES:-8}"
+    signoff run $config --only lock,design,bench,goals,mutants --out build/signoff/ci -j "${NUM_CORES:-8}"
 step "flow through global placement" make global_place
 step "flow checks: constraints, macros, supplies" make flow_check
 step "sign-off early on the placed database" \
