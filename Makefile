@@ -7,6 +7,7 @@ export NUM_CORES
 all: place
 
 -include flow/Makefile.inc
+include scripts/measure.mk
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(NUM_CORES)

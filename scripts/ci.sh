@@ -28,6 +28,7 @@ step "flow checks: constraints, macros, supplies" make flow_check
 step "sign-off early on the placed database" \
     signoff run $config --early $placed --out build/signoff/early -j "${NUM_CORES:-8}"
 step "floorplan and scan targets" make floorplan_check
+step "four-state reset simulation" make reset-x
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

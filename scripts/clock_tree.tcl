@@ -1,0 +1,138 @@
+set work [expr {[info exists ::env(ORFS_WORK)] ? $::env(ORFS_WORK) : "build/orfs"}]
+set results $work/results/ihp-sg13g2/gavdos_dfr/base
+set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$results/6_final.odb"}]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set insertion_limit 3.5
+set skew_limit 0.6
+set failures {}
+
+if {![file exists $database]} {
+  puts "clock_tree: FAIL, no database $database"
+  exit 1
+}
+
+# slow corner
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+read_liberty $platform/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+read_db $database
+
+# parasitics
+# they are loaded after each mode's constraints, because the placement estimate gives a net the
+# clock wire model only once a clock is defined on it
+set spef [file rootname $database].spef
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+proc load_parasitics {} {
+  if {[file exists $::spef]} {
+    read_spef $::spef
+    return "SPEF $::spef"
+  }
+  if {$::routed} {
+    if {![info exists ::extracted]} {
+      close [file tempfile ::extracted .spef]
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+      write_spef $::extracted
+    }
+    read_spef $::extracted
+    return "extracted from the routed wires"
+  }
+  source $::platform/setRC.tcl
+  estimate_parasitics -placement
+  return "estimated from placement"
+}
+
+proc sink_pins {} {
+  set pins [all_registers -clock_pins]
+  foreach pin [get_pins -hierarchical */u_sram/A_BIST_CLK] {
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# skew domains by mode
+# shift and capture share one tree and their group clocks differ only in their edges, so both are
+# judged on the capture arrivals. in capture the groups pulse together and form one domain
+set analyses {
+  func    {func {core_clk mac_div}}
+  capture {shift {core_clk scan_g0 scan_g1 scan_g2 scan_g3}
+           capture {core_clk {scan_g0 scan_g1 scan_g2 scan_g3}}}
+}
+
+proc judge {mode domain latency sink_names} {
+  set values {}
+  set names {}
+  foreach clock $domain {
+    if {![dict exists $latency $clock]} {
+      lappend ::failures "$mode: clock $clock reaches no sink"
+      continue
+    }
+    lappend values {*}[dict get $latency $clock]
+    lappend names {*}[dict get $sink_names $clock]
+  }
+  if {[llength $values] == 0} {
+    return
+  }
+  set order [lsort -real -indices $values]
+  set earliest [lindex $values [lindex $order 0]]
+  set latest [lindex $values [lindex $order end]]
+  set skew [expr {$latest - $earliest}]
+  puts [format "%-8s %-32s %6d %9.3f %9.3f %8.3f  %s" $mode [join $domain ,] [llength $values] \
+    $earliest $latest $skew [lindex $names [lindex $order end]]]
+  if {$latest > $::insertion_limit} {
+    lappend ::failures [format "%s %s: insertion %.4f ns above %.1f ns" $mode [join $domain ,] \
+      $latest $::insertion_limit]
+  }
+  if {$skew > $::skew_limit} {
+    lappend ::failures [format "%s %s: skew %.4f ns above %.1f ns, earliest sink %s" $mode [join $domain ,] \
+      $skew $::skew_limit [lindex $names [lindex $order 0]]]
+  }
+}
+
+foreach {sdc judged} $analyses {
+  delete_generated_clock -all
+  delete_clock -all
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  read_sdc flow/sdc/$sdc.sdc
+  set parasitics [load_parasitics]
+
+  # derates are taken off, so skew is the tree's own spread and not OCV
+  unset_timing_derate
+  set_propagated_clock [all_clocks]
+
+  set latency [dict create]
+  set sink_names [dict create]
+  foreach pin [sink_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    foreach clock [get_property $pin clocks] {
+      set name [get_name $clock]
+      dict lappend latency $name [expr {$arrival - [lindex [$clock waveform] 0]}]
+      dict lappend sink_names $name [get_full_name $pin]
+    }
+  }
+
+  if {$sdc eq "func"} {
+    puts "database $database, parasitics $parasitics"
+    puts [format "%-8s %-32s %6s %9s %9s %8s  %s" mode clocks sinks min_ns max_ns skew_ns "latest sink"]
+  }
+  foreach {mode domains} $judged {
+    foreach domain $domains {
+      judge $mode $domain $latency $sink_names
+    }
+  }
+}
+
+foreach failure $failures {
+  puts "clock_tree: FAIL, $failure"
+}
+if {[llength $failures] > 0} {
+  exit 1
+}
+puts "clock_tree: PASS"

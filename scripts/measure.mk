@@ -1,0 +1,30 @@
+MEASURE_RESULTS ?= $(or $(ORFS_RESULTS),build/orfs/results/ihp-sg13g2/gavdos_dfr/base)
+MEASURE_OUT ?= build/measure
+MEASURE_THREADS ?= 3
+MEASURE_OPENROAD = openroad -no_init -threads $(MEASURE_THREADS) -exit
+
+# latest database past the clock tree, and past placement for utilization
+MEASURE_ODB ?= $(firstword $(wildcard $(addprefix $(MEASURE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)) \
+  $(MEASURE_RESULTS)/6_final.odb)
+MEASURE_PLACED_ODB ?= $(firstword $(wildcard $(addprefix $(MEASURE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb \
+  3_place.odb)) $(MEASURE_RESULTS)/6_final.odb)
+
+.PHONY: reset-x clock-tree hold-buffers utilization shift-ir
+
+reset-x:
+	scripts/reset_x_sim/run.sh $(MEASURE_OUT)/reset_x
+
+clock-tree:
+	mkdir -p $(MEASURE_OUT)
+	CHECK_ODB=$(MEASURE_ODB) $(MEASURE_OPENROAD) -log $(MEASURE_OUT)/clock_tree.log scripts/clock_tree.tcl
+
+hold-buffers:
+	mkdir -p $(MEASURE_OUT)
+	CHECK_ODB=$(MEASURE_ODB) $(MEASURE_OPENROAD) -log $(MEASURE_OUT)/hold_buffers.log scripts/hold_buffers.tcl
+
+utilization:
+	mkdir -p $(MEASURE_OUT)
+	CHECK_ODB=$(MEASURE_PLACED_ODB) $(MEASURE_OPENROAD) -log $(MEASURE_OUT)/utilization.log scripts/utilization.tcl
+
+shift-ir:
+	CHECK_ODB=$(MEASURE_ODB) MEASURE_THREADS=$(MEASURE_THREADS) scripts/shift_ir/run.sh $(MEASURE_OUT)/shift_ir
