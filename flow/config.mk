@@ -51,6 +51,7 @@ export CORE_AREA = 350 350 3100 3100
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pad_ring.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/keep_scan_enable.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
 export DONT_BUFFER_PORTS = 1
 
@@ -66,9 +67,30 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # a clock mux ahead of the port budgets' reference pins stalls report_checks -from
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# The trunk hook adds -clk_nets for the group gates and test muxes; the root
+# distance and cluster size keep IHP's fanout limit of 8 on the tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_repair.tcl
+export TREE_SDC_FILE = $(FLOW_DIR)/sdc/flow.sdc
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 300 -apply_ndr none \
+  -root_buf sg13g2_buf_16 -buf_list sg13g2_buf_16
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.05
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_setup.tcl
+
+# fill and final
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -66,9 +66,10 @@ module dfr_clock_reset (
     end
 
     // scan enable of the flops
-    // The stitch connects every SCE pin to this buffer.  It follows the registered shift
-    // state rather than the scan_en pin, because the pin is sampled on the edge that is
-    // group 3's last shift pulse and would turn that pulse into a capture.
+    // The stitch connects every SCE pin to this buffer, which also feeds the group enables
+    // so that it is never swept as unloaded.  It follows the registered shift state rather
+    // than the scan_en pin, because the pin is sampled on the edge that is group 3's last
+    // shift pulse and would turn that pulse into a capture.
     assign shift = scan_state == SCAN_SHIFT;
 
     dfr_scan_enable u_scan_enable (
@@ -80,7 +81,7 @@ module dfr_clock_reset (
     always_comb begin
         for (int g = 0; g < 4; g++) begin
             gate_enable[g] = !test_mode
-                || (shift && phase == 2'(g + 3))
+                || (scan_enable && phase == 2'(g + 3))
                 || (scan_state == SCAN_CAPTURE && phase == 2'd3);
         end
     end

@@ -29,7 +29,7 @@ proc net_driver {net} {
 
 # the scan enable buffer of dfr_clock_reset is a source, not a repeater
 proc is_repeater {inst} {
-  if {[$inst getName] eq "u_core/u_clock_reset/u_scan_enable/u_cell"} {
+  if {[plain_name $inst] eq "u_core/u_clock_reset/u_scan_enable/u_cell"} {
     return 0
   }
   regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
@@ -128,7 +128,12 @@ if {$total == 0} {
 }
 
 # scan enable from the registered shift state, test mode from its pad
-set enable_cell [$block findInst u_core/u_clock_reset/u_scan_enable/u_cell]
+set enable_cell NULL
+foreach inst [$block getInsts] {
+  if {[plain_name $inst] eq "u_core/u_clock_reset/u_scan_enable/u_cell"} {
+    set enable_cell $inst
+  }
+}
 set scan_en_driver [expr {$enable_cell eq "NULL" ? "NULL" : [$enable_cell findITerm X]}]
 set test_mode_driver [pad_pin $block u_pad_test_mode p2c]
 foreach flop $scan_flops {

@@ -181,7 +181,12 @@ utl::info FLW 922 "$moved shared flops moved between scan groups"
 # scan enable and test mode
 # SCE follows the registered shift state in dfr_clock_reset, not the scan_en pin, so
 # that group 3's last shift pulse, which is also the edge that samples scan_en, still shifts
-set enable_cell [$block findInst u_core/u_clock_reset/u_scan_enable/u_cell]
+set enable_cell NULL
+foreach inst [$block getInsts] {
+  if {[plain_name $inst] eq "u_core/u_clock_reset/u_scan_enable/u_cell"} {
+    set enable_cell $inst
+  }
+}
 if {$enable_cell eq "NULL"} {
   utl::error FLW 923 "no scan enable buffer u_core/u_clock_reset/u_scan_enable/u_cell"
 }
