@@ -23,11 +23,12 @@ step() {
 
 step "sign-off: lock, design, bench, mutants" \
     signoff run $config --only lock,design,bench,goals,mutants --out build/signoff/ci -j "${NUM_CORES:-8}"
-step "flow through global placement" make global_place
+step "flow through placement, scan stitched" make place
 step "flow checks: constraints, macros, supplies" make flow_check
 step "sign-off early on the placed database" \
     signoff run $config --early $placed --out build/signoff/early -j "${NUM_CORES:-8}"
-step "floorplan and scan targets" make floorplan_check
+step "floorplan targets" make floorplan_check
+step "scan chains" make chain_check
 step "four-state reset simulation" make reset-x
 
 echo "$passed passed, $failed failed"
