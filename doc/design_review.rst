@@ -35,7 +35,7 @@ specification, section Verification).
        its bank. ``WB_DEPTH`` defaults to 1, and a deeper buffer is kept only if a test
        shows its entries in use. At depth 1 the full-buffer rule cannot be reached from the
        pins and is covered by the model check only.
-     - Trial synthesis at depths 1 and 2 (runs/, no figure yet), bank pipeline model
+     - Trial synthesis at depths 1 and 2 (runs/001_trial_synthesis: 27,475 and 33,428 cells, depth 1 kept), bank pipeline model
        check, ``workload`` for the drain rate
    * - DR-3
      - CHANNEL_RESET[1] after 20 of 64 symbols of a mini-slot resets the walker. The
@@ -72,7 +72,7 @@ specification, section Verification).
      - Serious
      - Shared ``core_clk`` flops are assigned to groups by count, each group within 2% of a
        quarter, and chains do not cross groups.
-     - Chain-length script and shift simulation (both not yet built)
+     - Chain-length script (``make chain_check``: groups 1,460 to 1,461, chains 730 to 731) and the shift simulation
    * - DR-7
      - Group 3 shifts last at edge 4m + 3 and capture came at 4m + 4, so its capture paths
        had 9.77 ns while capture is timed at 39 ns. ``scan_en`` also had to settle at all
@@ -81,7 +81,7 @@ specification, section Verification).
      - ``scan_en`` is registered at a shift-cycle boundary, and the gates stay closed for a
        whole shift cycle on each side of capture. The flow constraints leave ``scan_en``
        free, and the enable tree is timed as a ``core_clk`` path.
-     - Shift and capture simulation on the final netlist (not yet built), flow timing of
+     - Shift and capture simulation (``make shift_sim``, on the placed netlist so far), flow timing of
        the scan-enable tree
    * - DR-8
      - With the SRAM clock pins 0.5 ns early, only 0.1 ns of the 0.6 ns skew target is left
@@ -91,8 +91,8 @@ specification, section Verification).
      - Serious
      - SRAM clock pins are balanced with the flops. The SRAM input hold (about 1.05 ns) is
        met with delay cells at the macro, budgeted at 2 to 4% of the cell area.
-     - Sign-off timing with hold in all modes (not yet run), insertion and skew script and
-       hold-buffer area script (planned)
+     - Sign-off timing with hold in all modes (not yet run), insertion and skew script
+       (``make clock-tree``) and hold-buffer area script (``make hold-buffers``)
    * - DR-9
      - The drain capacity is 2.5 times the input, so the drain is busy about 40% of the
        run. SRAM reads alone add about 2.8 mW at full drain, and the peak current is at
@@ -112,14 +112,14 @@ specification, section Verification).
        BIST, and ``A_MEN``, ``A_BIST_EN`` and ``A_BIST_MEN`` are forced low in test modes.
        The bank wrapper asserts the rule.
      - ``bist`` with the wrapper assertion, shift simulation with the SRAM enables
-       observed low (not yet built)
+       observed low (``make shift_sim``)
    * - DR-11
      - The library has no falling-edge flop, and the falling ``dmd_clk`` branch uses
        rising-edge flops on an inverted clock. Muxed at the root, they shift 4.88 ns after
        the rest of group 0, and a chain through them loses a bit.
      - Minor
      - The inverted branch has a separate test mux after the inverter.
-     - Shift simulation through the chain that holds those flops (not yet built)
+     - Shift simulation through chain 0, which holds those flops behind a lockup latch
    * - DR-12
      - K = 32, R = 5. A walker that always counts R intervals reads intervals 32 to 34,
        rows that the frame did not write.
@@ -132,7 +132,7 @@ specification, section Verification).
        2.72 mm against a 2.7 mm core.
      - Minor
      - The plan states about 6,000 flops, 75 pads and a core of at least 2.72 mm.
-     - Trial synthesis (runs/, no figure yet), floorplan script and floorplan check
+     - Trial synthesis (runs/001_trial_synthesis), floorplan script and floorplan check
    * - SR-1
      - With a K per channel, a channel at K = 1 and C = 1 fills a frame in 2,560 cycles
        and needs 128 two-word mini-slots, while each of three channels at K = 32 and

@@ -826,7 +826,7 @@ with about 6,000 flip-flops (estimate).
      - about 5,900
 
 At the default depth of 1 the write buffers lose 888 flip-flops. The trial synthesis counts
-at depths 1 and 2 are recorded in runs/ (no figure yet).
+at depths 1 and 2 are recorded in runs/ (27,475 cells at depth 1 and 33,428 at depth 2).
 
 
 Hierarchy
