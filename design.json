@@ -74,7 +74,8 @@
       "+test=reset_channel",
       "+test=reset_output",
       "+test=spi",
-      "+test=bist"
+      "+test=bist",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

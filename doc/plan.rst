@@ -899,11 +899,16 @@ run once per test, selected with ``+test=<name>``.
    * - ``reset_output``
      - OUTPUT_RESET in mid-mini-slot, no cut mini-slot
    * - ``spi``
-     - All registers, write and read, RW1C, counters, ``spi_csn`` high in mid-transaction,
-       unlisted addresses
+     - All registers, write and read, RW1C, every counter nonzero and cleared alone with
+       the others read back, saturation, ``spi_csn`` high in mid-transaction, unlisted
+       addresses
    * - ``bist``
      - Short-range BIST with start refused while channels run, start, abort and restart,
        and signatures compared with the model
+   * - ``test_mode``
+     - Test-mode clocking seen on ``mac_clk`` (group 3): shift pulses at core edges 4n + 3,
+       one idle shift cycle, a single capture pulse and another idle cycle after
+       ``scan_en`` falls, and ``rst_n`` acting directly on the outputs
 
 The bank sharing is also checked with two Murphi models, one of the messages between the
 channel units and one of the bank pipeline cycle by cycle. At depth 1 they are the only

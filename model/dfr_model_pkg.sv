@@ -79,7 +79,7 @@ package dfr_model_pkg;
     return p;
   endfunction
 
-  // Steps are split into lane, bank and row digits once, as the walker does at frame start.
+  // steps are split into lane, bank and row digits once, as the walker does at frame start
   function automatic pointer_t pointer_add(pointer_t p, int step);
     int lane_step;
     int bank_step;
@@ -104,10 +104,6 @@ package dfr_model_pkg;
     return CODES / codes;
   endfunction
 
-  function automatic int frame_words(frame_config_t configuration);
-    return minislots(configuration.codes) * (1 + configuration.codes * configuration.intervals);
-  endfunction
-
   class dfr_frame_store;
     logic [63:0] bank [BANKS][ROWS];
 
@@ -117,7 +113,7 @@ package dfr_model_pkg;
           bank[b][r] = '0;
     endfunction
 
-    // A word is assembled from lane 0, so lanes a frame never reaches stay zero.
+    // a word is assembled from lane 0, so lanes that a frame never reaches stay zero
     function void write_symbol(int region, int interval, int code, logic [20:0] symbol);
       pointer_t p;
       logic [63:0] word;
@@ -229,7 +225,6 @@ package dfr_model_pkg;
 
     bit filling;
     bit frame_error;
-    bit frame_overrun;
     int frame_region;
     frame_config_t frame_config;
 
@@ -265,7 +260,6 @@ package dfr_model_pkg;
       interval = 0;
       filling = 0;
       frame_error = 0;
-      frame_overrun = 0;
       frame_region = 0;
       waiting = 0;
       waiting_region = 0;
@@ -287,14 +281,12 @@ package dfr_model_pkg;
       frames_started++;
       frame_config = configuration;
       frame_error = 0;
-      frame_overrun = 0;
       filling = 0;
       if (!region_busy[0])
         frame_region = 0;
       else if (!region_busy[1])
         frame_region = 1;
       else begin
-        frame_overrun = 1;
         frames_overrun++;
         return;
       end
@@ -339,7 +331,7 @@ package dfr_model_pkg;
       timed_out = 0;
     endfunction
 
-    // The model confirms a little early, so that its frame is expected before the chip can send it.
+    // the model confirms a little early, so that its frame is expected before the chip can send it
     function void tick(longint cycle);
       if (waiting && cycle - last_symbol_cycle >= CONFIRM_CYCLES - CONFIRM_GUARD_BEFORE) begin
         confirm();
@@ -417,7 +409,7 @@ package dfr_model_pkg;
       symbols_discarded++;
     endfunction
 
-    // INPUT_RESET and ALIGN: the filling frame is discarded and counted
+    // INPUT_RESET and ALIGN discard the filling frame and count it
     function void unalign();
       if (waiting)
         fail($sformatf("channel %0d loses alignment while a frame waits for confirmation", channel));
@@ -427,7 +419,7 @@ package dfr_model_pkg;
       frame_due = 0;
     endfunction
 
-    // CHANNEL_RESET effective: no count, every region freed, the drained mini-slot in flight kept
+    // CHANNEL_RESET frees every region without a count and keeps the mini-slot in flight
     function void channel_reset(bit keep_front);
       dfr_minislot front;
       bit keep;
@@ -441,7 +433,6 @@ package dfr_model_pkg;
       frame_due = 0;
       filling = 0;
       frame_error = 0;
-      frame_overrun = 0;
       waiting = 0;
       region_busy[0] = 0;
       region_busy[1] = 0;

@@ -48,6 +48,21 @@ ports = ["mac_data[0]", "mac_data[1]", "mac_data[2]", "mac_data[3]", "mac_data[4
 stage = "layout"
 reason = "the chains, their lockup latches and the scan-out muxes on mac_data[7:0] are stitched after global placement; dmd_data[7:0] gain the scan inputs"
 
+[[coverage.exclude]]
+module = "dfr_async_fifo"
+text = ["if (full) begin"]
+reason = "in functional operation the read side pops an entry in every core cycle, four times the fastest dmd_clk write rate, and INPUT_RESET holds both sides, so the eight entries never fill"
+
+[[coverage.exclude]]
+module = "dfr_frame_state"
+text = ["default: begin"]
+reason = "no assignment gives a region state one of the two unused codes"
+
+[[coverage.exclude]]
+module = "dfr_frame_state"
+text = ["else if (discards_total > 3'd3) begin"]
+reason = "at most two discard events share a cycle and symbols of one channel arrive at least three core cycles apart, so no more than one discard is ever owed"
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 

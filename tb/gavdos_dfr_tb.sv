@@ -8,7 +8,7 @@ module gavdos_dfr_tb;
   // dmd_clk runs 0.1% slow, so that its phase sweeps slowly across the core clock edges
   localparam realtime DMD_PERIOD = 39.0625 * 1.001;
   localparam realtime SPI_PERIOD = 100.0;
-  localparam realtime WATCHDOG_NS = 4_000_000.0;
+  localparam realtime WATCHDOG_NS = 8_000_000.0;
   localparam int MAX_ERRORS = 25;
   localparam int MARGIN_CYCLES = 80;
 
@@ -85,8 +85,6 @@ module gavdos_dfr_tb;
   logic [15:0] reg_control = 16'h0000;
   logic [15:0] reg_frame = 16'h001F;
   logic [15:0] reg_config [CHANNELS];
-  logic [15:0] reg_irq_enable = 16'h0000;
-  logic [15:0] reg_bist_last = 16'h03FF;
   int counter_base [128];
   int discards_at_clear [CHANNELS];
   int overruns_at_clear [CHANNELS];
@@ -100,21 +98,87 @@ module gavdos_dfr_tb;
   int strobes_in_input_reset = 0;
 
   // input side
-  input_symbol_t input_queue [CHANNELS][$];
+  class symbol_source;
+    input_symbol_t queue [CHANNELS][$];
+    int unsigned random_state [CHANNELS + 1];
+    int stream_interval [CHANNELS];
+    int stream_intervals;
+    bit random_payload;
+
+    function new();
+      for (int ch = 0; ch <= CHANNELS; ch++)
+        random_state[ch] = 32'h1234_5678 + 32'h9E37_79B9 * (ch + 1);
+      for (int ch = 0; ch < CHANNELS; ch++)
+        stream_interval[ch] = 0;
+      stream_intervals = 32;
+      random_payload = 1'b0;
+    endfunction
+
+    function int unsigned next_random(int stream);
+      int unsigned x;
+      x = random_state[stream];
+      x = x ^ (x << 13);
+      x = x ^ (x >> 17);
+      x = x ^ (x << 5);
+      random_state[stream] = x;
+      return x;
+    endfunction
+
+    function void push_interval(int ch, int count, int strobe_at, int interval_field);
+      input_symbol_t symbol;
+      int unsigned r;
+      for (int k = 0; k < count; k++) begin
+        r = next_random(ch);
+        symbol.strobe = (k == strobe_at);
+        if (random_payload)
+          symbol.data = r[20:0];
+        else
+          symbol.data = symbol_word(r[0], {r[5:1], 5'(interval_field)}, {r[8:6], 7'(k)});
+        queue[ch].push_back(symbol);
+      end
+    endfunction
+
+    function void push_stream(int ch, int intervals);
+      for (int i = 0; i < intervals; i++) begin
+        push_interval(ch, CODES, 0, stream_interval[ch] % stream_intervals);
+        stream_interval[ch]++;
+      end
+    endfunction
+
+    function bit empty();
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (queue[ch].size() > 0)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+  endclass
+
+  symbol_source source;
   int pattern [$];
   int slot = 0;
   bit input_enabled = 1'b0;
-  bit random_payload = 1'b0;
   int sent_count [CHANNELS];
-  int stream_interval [CHANNELS];
-  int stream_intervals = 32;
   realtime pause_start [CHANNELS];
   realtime pause_end [CHANNELS];
   realtime strobe_hold_start [CHANNELS];
   realtime strobe_hold_end [CHANNELS];
   int dmd_rises_after_reset = 0;
   logic [11:0] falling_word = 12'h000;
-  int unsigned random_state [CHANNELS + 1];
+  bit dmd_clock_stopped = 1'b0;
+  bit spi_clock_stopped = 1'b0;
+
+  // scan clocking reference
+  typedef enum {
+    CYCLE_HOLD,
+    CYCLE_SHIFT,
+    CYCLE_IDLE,
+    CYCLE_CAPTURE,
+    CYCLE_AFTER
+  } tester_cycle_t;
+
+  tester_cycle_t tester_state = CYCLE_HOLD;
+  int scan_edge = 0;
+  bit scan_checking = 1'b0;
 
   // MAC receiver
   bit monitor_enabled = 1'b0;
@@ -151,16 +215,6 @@ module gavdos_dfr_tb;
     end
   endfunction
 
-  function automatic int unsigned next_random(int stream);
-    int unsigned x;
-    x = random_state[stream];
-    x = x ^ (x << 13);
-    x = x ^ (x >> 17);
-    x = x ^ (x << 5);
-    random_state[stream] = x;
-    return x;
-  endfunction
-
   function automatic frame_config_t register_config(int ch);
     frame_config_t configuration;
     configuration.intervals = int'(reg_frame[4:0]) + 1;
@@ -182,8 +236,6 @@ module gavdos_dfr_tb;
       counter_base[a] = 0;
     reg_control = 16'h0000;
     reg_frame = 16'h001F;
-    reg_irq_enable = 16'h0000;
-    reg_bist_last = 16'h03FF;
     bist_done_flag = 1'b0;
     input_reset_requested = 1'b0;
     output_hold = 1'b0;
@@ -207,6 +259,11 @@ module gavdos_dfr_tb;
     edge_time = 7.3;
     #(edge_time);
     forever begin
+      if (spi_clock_stopped) begin
+        while (spi_clock_stopped)
+          #(SPI_PERIOD);
+        edge_time = $realtime;
+      end
       spi_sclk = 1'b1;
       edge_time = edge_time + SPI_PERIOD / 2.0;
       #(edge_time - $realtime);
@@ -226,13 +283,18 @@ module gavdos_dfr_tb;
       all_ready_cycle <= core_cycle;
   end
 
-  // DDR source: the rising phase is driven a quarter period before its edge, the falling phase after it
+  // DDR source, with the rising phase driven a quarter period before its edge and the falling phase after it
 
   initial begin
     realtime edge_time;
     edge_time = 3.1;
     #(edge_time);
     forever begin
+      if (dmd_clock_stopped) begin
+        while (dmd_clock_stopped)
+          #(DMD_PERIOD);
+        edge_time = $realtime;
+      end
       dmd_clk = 1'b1;
       if (rst_n)
         dmd_rises_after_reset = dmd_rises_after_reset + 1;
@@ -268,17 +330,17 @@ module gavdos_dfr_tb;
     end
     send = input_enabled && ch >= 0;
     if (send)
-      send = input_queue[ch].size() > 0 && !in_window(sample_time, pause_start[ch], pause_end[ch]);
+      send = source.queue[ch].size() > 0 && !in_window(sample_time, pause_start[ch], pause_end[ch]);
     if (send)
-      send = !(input_queue[ch][0].strobe && in_window(sample_time, strobe_hold_start[ch], strobe_hold_end[ch]));
+      send = !(source.queue[ch][0].strobe && in_window(sample_time, strobe_hold_start[ch], strobe_hold_end[ch]));
     if (!send) begin
-      junk = next_random(CHANNELS);
+      junk = source.next_random(CHANNELS);
       dmd_valid = 1'b0;
       dmd_data = junk[11:0];
       falling_word = junk[23:12];
       return;
     end
-    symbol = input_queue[ch].pop_front();
+    symbol = source.queue[ch].pop_front();
     dmd_valid = 1'b1;
     dmd_data = {symbol.strobe, symbol.data[20:10]};
     falling_word = {2'(ch), symbol.data[9:0]};
@@ -286,7 +348,7 @@ module gavdos_dfr_tb;
     accept_symbol(ch, symbol);
   endfunction
 
-  // The first two dmd_clk rises after rst_n rises belong to the synchronizer, the third is the first sampled.
+  // the first two dmd_clk rises after rst_n rises belong to the synchronizer, the third is the first sampled
   function automatic void accept_symbol(int ch, input_symbol_t symbol);
     if (!rst_n || dmd_rises_after_reset < 2)
       return;
@@ -302,83 +364,84 @@ module gavdos_dfr_tb;
     model[ch].symbol(symbol.strobe, symbol.data, core_cycle, register_config(ch));
   endfunction
 
-  function automatic void push_interval(int ch, int count, int strobe_at, int interval_field);
-    input_symbol_t symbol;
-    int unsigned r;
-    for (int k = 0; k < count; k++) begin
-      r = next_random(ch);
-      symbol.strobe = (k == strobe_at);
-      if (random_payload)
-        symbol.data = r[20:0];
-      else
-        symbol.data = {r[0], r[5:1], 5'(interval_field), r[8:6], 7'(k)};
-      input_queue[ch].push_back(symbol);
-    end
-  endfunction
-
-  function automatic void push_stream(int ch, int intervals);
-    for (int i = 0; i < intervals; i++) begin
-      push_interval(ch, CODES, 0, stream_interval[ch] % stream_intervals);
-      stream_interval[ch]++;
-    end
-  endfunction
-
-  function automatic bit queues_empty();
-    for (int ch = 0; ch < CHANNELS; ch++)
-      if (input_queue[ch].size() > 0)
-        return 1'b0;
-    return 1'b1;
-  endfunction
-
   // SPI host, mode 0, on a free-running SCLK
+
+  // one host process serves every transfer, so that its body is built once
+  bit spi_request_read = 1'b0;
+  logic [6:0] spi_request_address = 7'h00;
+  logic [15:0] spi_request_data = 16'h0000;
+  int spi_request_cut = 32;
+  bit [3:0] spi_request_pause = 4'h0;
+  bit [3:0] spi_request_hold = 4'h0;
+  realtime spi_request_resume = 1000.0;
+  logic [15:0] spi_result = 16'h0000;
+  int spi_requests = 0;
+  int spi_completed = 0;
+
+  initial begin
+    logic [31:0] frame;
+    realtime rise_32;
+    forever begin
+      wait (spi_requests != spi_completed);
+      frame = {spi_request_read, spi_request_address, 8'h00, spi_request_data};
+      spi_result = 16'h0000;
+      @(negedge spi_sclk);
+      rise_32 = $realtime + SPI_PERIOD / 2.0 + 31.0 * SPI_PERIOD;
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        if (spi_request_pause[ch]) begin
+          pause_start[ch] = rise_32 - 600.0;
+          pause_end[ch] = rise_32 + spi_request_resume;
+        end
+        if (spi_request_hold[ch]) begin
+          strobe_hold_start[ch] = rise_32 - 1500.0;
+          strobe_hold_end[ch] = rise_32 + 1500.0;
+        end
+      end
+      spi_csn = 1'b0;
+      spi_mosi = frame[31];
+      for (int i = 1; i <= 32; i++) begin
+        #(SPI_PERIOD / 2.0 - 5.0);
+        if (i >= 17)
+          spi_result[32 - i] = spi_miso;
+        @(posedge spi_sclk);
+        if (i == 32 && !spi_request_read)
+          write_applied(spi_request_address, spi_request_data);
+        @(negedge spi_sclk);
+        if (i == spi_request_cut)
+          break;
+        if (i < 32)
+          spi_mosi = frame[31 - i];
+      end
+      spi_csn = 1'b1;
+      spi_mosi = 1'b0;
+      repeat (3) @(posedge spi_sclk);
+      spi_completed++;
+    end
+  end
 
   task automatic spi_transfer(input bit read, input logic [6:0] address, input logic [15:0] data,
                               input int cut, input bit [3:0] pause_mask, input bit [3:0] hold_mask,
-                              output logic [15:0] result);
-    logic [31:0] frame;
-    realtime rise_32;
-    frame = {read, address, 8'h00, data};
-    result = 16'h0000;
-    @(negedge spi_sclk);
-    rise_32 = $realtime + SPI_PERIOD / 2.0 + 31.0 * SPI_PERIOD;
-    for (int ch = 0; ch < CHANNELS; ch++) begin
-      if (pause_mask[ch]) begin
-        pause_start[ch] = rise_32 - 600.0;
-        pause_end[ch] = rise_32 + 1000.0;
-      end
-      if (hold_mask[ch]) begin
-        strobe_hold_start[ch] = rise_32 - 1500.0;
-        strobe_hold_end[ch] = rise_32 + 1500.0;
-      end
-    end
-    spi_csn = 1'b0;
-    spi_mosi = frame[31];
-    for (int i = 1; i <= 32; i++) begin
-      #(SPI_PERIOD / 2.0 - 5.0);
-      if (i >= 17)
-        result[32 - i] = spi_miso;
-      @(posedge spi_sclk);
-      if (i == 32 && !read)
-        write_applied(address, data);
-      @(negedge spi_sclk);
-      if (i == cut)
-        break;
-      if (i < 32)
-        spi_mosi = frame[31 - i];
-    end
-    spi_csn = 1'b1;
-    spi_mosi = 1'b0;
-    repeat (3) @(posedge spi_sclk);
+                              input realtime resume, output logic [15:0] result);
+    spi_request_read = read;
+    spi_request_address = address;
+    spi_request_data = data;
+    spi_request_cut = cut;
+    spi_request_pause = pause_mask;
+    spi_request_hold = hold_mask;
+    spi_request_resume = resume;
+    spi_requests++;
+    wait (spi_completed == spi_requests);
+    result = spi_result;
   endtask
 
   task automatic spi_write(input logic [6:0] address, input logic [15:0] data, input bit [3:0] pause_mask = 4'h0,
-                           input bit [3:0] hold_mask = 4'h0);
+                           input bit [3:0] hold_mask = 4'h0, input realtime resume = 1000.0);
     logic [15:0] unused;
-    spi_transfer(1'b0, address, data, 32, pause_mask, hold_mask, unused);
+    spi_transfer(1'b0, address, data, 32, pause_mask, hold_mask, resume, unused);
   endtask
 
   task automatic spi_read(input logic [6:0] address, output logic [15:0] data);
-    spi_transfer(1'b1, address, 16'h0000, 32, 4'h0, 4'h0, data);
+    spi_transfer(1'b1, address, 16'h0000, 32, 4'h0, 4'h0, 0.0, data);
   endtask
 
   task automatic read_check(input logic [6:0] address, input logic [15:0] expected, input string name);
@@ -420,6 +483,8 @@ module gavdos_dfr_tb;
         end
         if (!data[5])
           output_hold = 1'b0;
+        if (data[5] != previous[5])
+          hold_changed_time = $realtime;
       end
       ADDR_FRAME:
         reg_frame = {11'h000, data[4:0]};
@@ -441,10 +506,6 @@ module gavdos_dfr_tb;
         if (data[9])
           bist_done_flag = 1'b0;
       end
-      ADDR_IRQ_ENABLE:
-        reg_irq_enable = {6'h00, data[9:0]};
-      ADDR_BIST_LAST:
-        reg_bist_last = {6'h00, data[9:0]};
       default:
         if (address == ADDR_INPUT_DROPS || (address >= ADDR_FRAMES_SENT && address < ADDR_SYMBOLS_DISCARDED + 7'd4))
           counter_base[address] = model_count(address);
@@ -527,28 +588,64 @@ module gavdos_dfr_tb;
     spi_write(ADDR_CONFIG + 7'(ch), {5'h00, trellis, 5'(subframe - 1), 5'(codes - 1)}, 4'h0, 4'hF);
   endtask
 
-  // MAC receiver: outputs change after the mac_clk rise, so the value held before a rise is the one sampled
+  // MAC receiver, which takes the value held before each mac_clk rise because outputs change just after it
+  int chip_resets = 0;
 
+  // a value held across a chip reset is stale, because mac_clk may stop low while the loop waits for its rise
   initial begin
     logic held_valid;
     logic held_sop;
     logic [20:0] held_data;
     bit held_live;
+    int held_resets;
     held_valid = 1'b0;
     held_sop = 1'b0;
     held_data = 21'h0;
     held_live = 1'b0;
+    held_resets = 0;
     forever begin
       @(negedge mac_clk);
       held_valid = mac_valid;
       held_sop = mac_sop;
       held_data = mac_data;
       held_live = rst_n && monitor_enabled;
+      held_resets = chip_resets;
       @(posedge mac_clk);
-      if (held_live && rst_n && monitor_enabled)
+      if (held_live && rst_n && monitor_enabled && held_resets == chip_resets)
         mac_sample(held_valid, held_sop, held_data);
     end
   end
+
+  realtime mac_rise_time = -1.0;
+  realtime hold_changed_time = 0.0;
+  realtime sclk_rise_time = -1.0;
+  realtime csn_fall_time = -1.0;
+
+  always @(posedge mac_clk) begin
+    if (rst_n && monitor_enabled && mac_rise_time >= 0.0 && !output_hold && hold_changed_time < mac_rise_time &&
+        ($realtime - mac_rise_time > 2.0 * core_period + 0.01 || $realtime - mac_rise_time < 2.0 * core_period - 0.01))
+      error($sformatf("mac_clk period %0.3f ns", $realtime - mac_rise_time));
+    mac_rise_time = rst_n ? $realtime : -1.0;
+  end
+
+  always @(negedge rst_n) begin
+    mac_rise_time = -1.0;
+    chip_resets++;
+  end
+
+  always @(mac_valid or mac_sop or mac_data)
+    if (rst_n && monitor_enabled && $realtime != mac_rise_time)
+      error("MAC outputs changed away from a mac_clk rise");
+
+  always @(posedge spi_sclk)
+    sclk_rise_time = $realtime;
+
+  always @(negedge spi_csn)
+    csn_fall_time = $realtime;
+
+  always @(spi_miso)
+    if (rst_n && monitor_enabled && !spi_csn && $realtime != sclk_rise_time && $realtime != csn_fall_time)
+      error("spi_miso changed away from an SCLK rise");
 
   function automatic void mac_sample(logic valid, logic sop, logic [20:0] data);
     if (^{valid, sop, data} === 1'bx) begin
@@ -585,7 +682,7 @@ module gavdos_dfr_tb;
     int ch;
     realtime margin;
     if (slot_open && !slot_junk)
-      error($sformatf("tag %06h cuts the mini-slot of channel %0d frame_sequence %0d minislot %0d after %0d of %0d words",
+      error($sformatf("tag %06h cuts the mini-slot of channel %0d sequence %0d minislot %0d after %0d of %0d words",
                       tag, slot_expected.channel, slot_expected.frame_sequence, slot_expected.index, slot_index,
                       slot_expected.words.size()));
     ch = int'(tag[20:19]);
@@ -629,11 +726,11 @@ module gavdos_dfr_tb;
     c = slot_expected.codes[slot_index];
     if (data !== expected) begin
       if (slot_mismatches == 0)
-        error($sformatf("channel %0d frame_sequence %0d minislot %0d word %0d (interval %0d code %0d): expected %06h, received %06h",
+        error($sformatf("channel %0d sequence %0d minislot %0d word %0d (interval %0d code %0d): expected %06h, received %06h",
                         slot_expected.channel, slot_expected.frame_sequence, slot_expected.index, slot_index, t, c,
                         expected, data));
       slot_mismatches++;
-    end else if (!random_payload) begin
+    end else if (!source.random_payload) begin
       if (int'(data[6:0]) != c)
         error($sformatf("channel %0d symbol of code %0d drained as code %0d", slot_expected.channel, data[6:0], c));
       if (slot_expected.phase_check && int'(data[14:10]) != t)
@@ -682,12 +779,12 @@ module gavdos_dfr_tb;
   task automatic wait_drained(input realtime limit, input string what);
     realtime give_up;
     give_up = $realtime + limit;
-    while (!(queues_empty() && drained())) begin
+    while (!(source.empty() && drained())) begin
       if ($realtime > give_up) begin
         for (int ch = 0; ch < CHANNELS; ch++)
-          if (model[ch].expected.size() > 0 || input_queue[ch].size() > 0)
+          if (model[ch].expected.size() > 0 || source.queue[ch].size() > 0)
             error($sformatf("%s: channel %0d still has %0d symbols to send and %0d mini-slots to drain", what, ch,
-                            input_queue[ch].size(), model[ch].expected.size()));
+                            source.queue[ch].size(), model[ch].expected.size()));
         if (slot_open)
           error($sformatf("%s: a mini-slot of channel %0d is open", what, slot_expected.channel));
         return;
@@ -753,6 +850,12 @@ module gavdos_dfr_tb;
   endtask
 
   task automatic finish_run();
+    int frames;
+    frames = 0;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      frames = frames + model[ch].frames_ready;
+    $display("%s: %0d MAC words, %0d mini-slots, %0d frames ready, %0d SPI transfers", test_name, mac_words,
+             tags_seen, frames, spi_completed);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -765,15 +868,15 @@ module gavdos_dfr_tb;
   task automatic run_workload();
     realtime mac_period;
     real words_per_kcycle;
-    random_payload = 1'b1;
+    source.random_payload = 1'b1;
     boot();
     set_frame(32);
     for (int ch = 0; ch < CHANNELS; ch++)
       set_channel(ch, 2, 32, 1'b0);
     pattern = '{0, 1, 2, 3, -1};
-    stream_intervals = 32;
+    source.stream_intervals = 32;
     for (int ch = 0; ch < CHANNELS; ch++)
-      push_stream(ch, 48);
+      source.push_stream(ch, 48);
     window_wanted = 1'b1;
     input_enabled = 1'b1;
     while (!window_ended && $realtime < 1_600_000.0)
@@ -782,7 +885,7 @@ module gavdos_dfr_tb;
       error("the full-drain window never closed");
     input_enabled = 1'b0;
     for (int ch = 0; ch < CHANNELS; ch++)
-      input_queue[ch].delete();
+      source.queue[ch].delete();
     wait_drained(200_000.0, "workload drain");
 
     mac_period = 2.0 * core_period;
@@ -813,11 +916,11 @@ module gavdos_dfr_tb;
       set_frame(intervals[phase]);
       for (int ch = 0; ch < CHANNELS; ch++)
         set_channel(ch, codes[phase][ch], subframes[phase][ch], trellis[phase][ch]);
-      stream_intervals = intervals[phase];
+      source.stream_intervals = intervals[phase];
       for (int ch = 0; ch < CHANNELS; ch++) begin
-        stream_interval[ch] = 0;
+        source.stream_interval[ch] = 0;
         model[ch].phase_check = 1'b1;
-        push_stream(ch, intervals[phase] * frames[phase]);
+        source.push_stream(ch, intervals[phase] * frames[phase]);
       end
       input_enabled = 1'b1;
       wait_drained(1_500_000.0, $sformatf("orderings phase %0d", phase));
@@ -836,10 +939,10 @@ module gavdos_dfr_tb;
     set_channel(2, 32, 8, 1'b0);
     set_channel(3, 32, 32, 1'b0);
     pattern = '{0, 1, 2, 3, -1};
-    stream_intervals = 32;
+    source.stream_intervals = 32;
     for (int ch = 0; ch < CHANNELS; ch++) begin
       model[ch].phase_check = 1'b1;
-      push_stream(ch, 66);
+      source.push_stream(ch, 66);
     end
     input_enabled = 1'b1;
     wait_drained(3_000_000.0, "minislot_mix");
@@ -857,52 +960,52 @@ module gavdos_dfr_tb;
     set_channel(2, 5, 3, 1'b0);
     set_channel(3, 4, 1, 1'b1);
     pattern = '{0, 1, 2, 3, -1};
-    stream_intervals = 3;
+    source.stream_intervals = 3;
     for (int ch = 0; ch < CHANNELS; ch++) begin
       model[ch].phase_check = 1'b1;
-      push_interval(ch, 5 + ch, -1, 31);
-      push_stream(ch, 3);
+      source.push_interval(ch, 5 + ch, -1, 31);
+      source.push_stream(ch, 3);
     end
 
     // missing strobe, then one lost symbol
-    push_interval(0, 128, 0, 0);
-    push_interval(0, 128, -1, 1);
-    push_interval(0, 128, 0, 2);
-    push_stream(0, 3);
-    push_interval(0, 128, 0, 0);
-    push_interval(0, 127, 0, 1);
-    push_interval(0, 128, 0, 2);
-    push_stream(0, 6);
+    source.push_interval(0, 128, 0, 0);
+    source.push_interval(0, 128, -1, 1);
+    source.push_interval(0, 128, 0, 2);
+    source.push_stream(0, 3);
+    source.push_interval(0, 128, 0, 0);
+    source.push_interval(0, 127, 0, 1);
+    source.push_interval(0, 128, 0, 2);
+    source.push_stream(0, 6);
 
     // one extra symbol, then a strobe late by 63 codes
-    push_interval(1, 129, 0, 0);
-    push_interval(1, 128, 0, 1);
-    push_interval(1, 128, 0, 2);
-    push_stream(1, 3);
-    push_interval(1, 128, 0, 0);
-    push_interval(1, 191, 0, 1);
-    push_interval(1, 128, 0, 2);
-    push_stream(1, 6);
+    source.push_interval(1, 129, 0, 0);
+    source.push_interval(1, 128, 0, 1);
+    source.push_interval(1, 128, 0, 2);
+    source.push_stream(1, 3);
+    source.push_interval(1, 128, 0, 0);
+    source.push_interval(1, 191, 0, 1);
+    source.push_interval(1, 128, 0, 2);
+    source.push_stream(1, 6);
 
     // interval cut to 64 codes, then a short last interval
-    push_interval(2, 128, 0, 0);
-    push_interval(2, 64, 0, 1);
-    push_interval(2, 128, 0, 2);
-    push_stream(2, 3);
-    push_interval(2, 128, 0, 0);
-    push_interval(2, 128, 0, 1);
-    push_interval(2, 100, 0, 2);
-    push_stream(2, 6);
+    source.push_interval(2, 128, 0, 0);
+    source.push_interval(2, 64, 0, 1);
+    source.push_interval(2, 128, 0, 2);
+    source.push_stream(2, 3);
+    source.push_interval(2, 128, 0, 0);
+    source.push_interval(2, 128, 0, 1);
+    source.push_interval(2, 100, 0, 2);
+    source.push_stream(2, 6);
 
     // long last interval loses two frames, then a strobe misplaced by three codes
-    push_interval(3, 128, 0, 0);
-    push_interval(3, 128, 0, 1);
-    push_interval(3, 133, 0, 2);
-    push_stream(3, 6);
-    push_interval(3, 128, 0, 0);
-    push_interval(3, 128, 3, 1);
-    push_interval(3, 128, 0, 2);
-    push_stream(3, 3);
+    source.push_interval(3, 128, 0, 0);
+    source.push_interval(3, 128, 0, 1);
+    source.push_interval(3, 133, 0, 2);
+    source.push_stream(3, 6);
+    source.push_interval(3, 128, 0, 0);
+    source.push_interval(3, 128, 3, 1);
+    source.push_interval(3, 128, 0, 2);
+    source.push_stream(3, 3);
 
     input_enabled = 1'b1;
     wait_drained(1_500_000.0, "framing");
@@ -935,12 +1038,12 @@ module gavdos_dfr_tb;
       set_channel(ch, 4, 2, 1'b0);
     pattern = '{0, 1, 2, 3, -1};
     for (int ch = 0; ch < CHANNELS; ch++) begin
-      stream_intervals = 2;
-      stream_interval[ch] = 0;
-      push_stream(ch, 8);
-      stream_intervals = 3;
-      stream_interval[ch] = 0;
-      push_stream(ch, 9);
+      source.stream_intervals = 2;
+      source.stream_interval[ch] = 0;
+      source.push_stream(ch, 8);
+      source.stream_intervals = 3;
+      source.stream_interval[ch] = 0;
+      source.push_stream(ch, 9);
     end
     input_enabled = 1'b1;
 
@@ -954,7 +1057,7 @@ module gavdos_dfr_tb;
       while (model[ch].frames_started < 4)
         @(posedge core_clk);
     spi_read(ADDR_STATUS, data);
-    if (data[9:5] !== 5'b11111)
+    if (data[9:5] !== {model[3].has_ready(), model[2].has_ready(), model[1].has_ready(), model[0].has_ready(), 1'b1})
       error($sformatf("STATUS 0x%04h while the drain is held with frames ready", data));
     for (int ch = 0; ch < CHANNELS; ch++)
       if (model[ch].frames_overrun != 1)
@@ -978,7 +1081,6 @@ module gavdos_dfr_tb;
   endtask
 
   task automatic run_reset_chip();
-    logic [15:0] data;
     boot();
     spi_write(ADDR_IRQ_ENABLE, 16'h03FF);
     spi_write(ADDR_BIST_LAST, 16'h0005);
@@ -988,10 +1090,10 @@ module gavdos_dfr_tb;
     set_channel(2, 8, 1, 1'b0);
     set_channel(3, 8, 1, 1'b0);
     pattern = '{0, 1, 2, 3, -1};
-    stream_intervals = 2;
+    source.stream_intervals = 2;
     for (int ch = 0; ch < CHANNELS; ch++) begin
       model[ch].phase_check = 1'b1;
-      push_stream(ch, 8);
+      source.push_stream(ch, 8);
     end
     input_enabled = 1'b1;
     wait_tag(-1, 127, 400_000.0);
@@ -1006,11 +1108,11 @@ module gavdos_dfr_tb;
     monitor_enabled = 1'b0;
     reset_bench_model();
     for (int ch = 0; ch < CHANNELS; ch++) begin
-      input_queue[ch].delete();
-      push_interval(ch, 150 + 7 * ch, -1, 31);
-      stream_interval[ch] = 0;
+      source.queue[ch].delete();
+      source.push_interval(ch, 150 + 7 * ch, -1, 31);
+      source.stream_interval[ch] = 0;
       model[ch].phase_check = 1'b1;
-      push_stream(ch, 6);
+      source.push_stream(ch, 6);
     end
     repeat (3) begin
       #(150.0);
@@ -1035,7 +1137,6 @@ module gavdos_dfr_tb;
   endtask
 
   task automatic run_reset_input();
-    logic [15:0] data;
     boot();
     set_frame(3);
     set_channel(0, 2, 3, 1'b0);
@@ -1043,10 +1144,10 @@ module gavdos_dfr_tb;
     set_channel(2, 4, 2, 1'b0);
     set_channel(3, 2, 3, 1'b0);
     pattern = '{0, 1, 2, 3, -1};
-    stream_intervals = 3;
+    source.stream_intervals = 3;
     for (int ch = 0; ch < CHANNELS; ch++) begin
       model[ch].phase_check = 1'b1;
-      push_stream(ch, 18);
+      source.push_stream(ch, 21);
     end
     input_enabled = 1'b1;
 
@@ -1057,26 +1158,28 @@ module gavdos_dfr_tb;
     spi_write(ADDR_CONTROL, 16'h0001, 4'hF);
     for (int ch = 0; ch < CHANNELS; ch++)
       model[ch].phase_check = 1'b0;
-    spi_write(ADDR_CONTROL, 16'h0000, 4'hF);
+    spi_write(ADDR_CONTROL, 16'h0000, 4'hF, 4'h0, 300.0);
     check_resets_clear("right after INPUT_RESET ends");
     if (strobes_in_input_reset != CHANNELS)
       error($sformatf("the test meant %0d strobes to fall in INPUT_RESET, %0d did", CHANNELS, strobes_in_input_reset));
 
-    // realign channels 0 to 2 during the last interval of the fourth frame, channel 3 stays shifted
+    // realign channels 0 to 2 during the last interval of the fourth frame, channel 3 one frame later
     wait_sent(2, 11 * CODES + 10);
     spi_write(ADDR_ALIGN, 16'h0007, 4'h7);
     read_check(ADDR_ALIGN, 16'h0000, "ALIGN");
     for (int ch = 0; ch < 3; ch++)
       model[ch].phase_check = 1'b1;
+    wait_sent(3, 14 * CODES + 10);
+    spi_write(ADDR_ALIGN, 16'h0008, 4'h8);
+    model[3].phase_check = 1'b1;
     wait_drained(1_000_000.0, "reset_input");
     for (int ch = 0; ch < 3; ch++)
-      expect_model(ch, 5, 2, 0, model[ch].symbols_discarded);
-    expect_model(3, 5, 1, 0, model[3].symbols_discarded);
+      expect_model(ch, 6, 2, 0, model[ch].symbols_discarded);
+    expect_model(3, 6, 2, 0, model[3].symbols_discarded);
     check_counters();
   endtask
 
   task automatic reset_one_channel(input int ch);
-    logic [15:0] data;
     wait_tag(ch, 2, 400_000.0);
     spi_write(ADDR_CONTROL, 16'(1 << (ch + 1)), 4'(1 << ch));
     wait_status(16'(1 << (ch + 1)), 16'(1 << (ch + 1)), 60_000.0, $sformatf("CHANNEL_RESET[%0d] effective", ch));
@@ -1092,20 +1195,20 @@ module gavdos_dfr_tb;
     for (int ch = 0; ch < CHANNELS; ch++)
       set_channel(ch, 32, 8 >> ch[0], ch[0]);
     pattern = '{0, 1, 2, 3};
-    stream_intervals = 8;
+    source.stream_intervals = 8;
     for (int ch = 0; ch < CHANNELS; ch++) begin
       model[ch].phase_check = 1'b1;
-      push_stream(ch, 16);
+      source.push_stream(ch, 16);
     end
     input_enabled = 1'b1;
     reset_one_channel(0);
     reset_one_channel(2);
     for (int ch = 0; ch < CHANNELS; ch++)
-      push_stream(ch, 10);
+      source.push_stream(ch, 10);
     reset_one_channel(1);
     reset_one_channel(3);
     for (int ch = 0; ch < CHANNELS; ch++)
-      push_stream(ch, 10);
+      source.push_stream(ch, 10);
     wait_drained(1_000_000.0, "reset_channel");
     for (int ch = 0; ch < CHANNELS; ch++)
       if (model[ch].frames_sent < 2)
@@ -1119,10 +1222,10 @@ module gavdos_dfr_tb;
     for (int ch = 0; ch < CHANNELS; ch++)
       set_channel(ch, 32, 4, ch[0]);
     pattern = '{0, 1, 2, 3, -1};
-    stream_intervals = 4;
+    source.stream_intervals = 4;
     for (int ch = 0; ch < CHANNELS; ch++) begin
       model[ch].phase_check = 1'b1;
-      push_stream(ch, 12);
+      source.push_stream(ch, 12);
     end
     input_enabled = 1'b1;
     for (int round = 0; round < 2; round++) begin
@@ -1211,11 +1314,11 @@ module gavdos_dfr_tb;
     read_check(ADDR_STATUS, 16'h0000, "STATUS after unlisted writes");
 
     // transfers cut short by CSN
-    spi_transfer(1'b0, ADDR_FRAME, 16'h0007, 20, 4'h0, 4'h0, data);
-    spi_transfer(1'b0, ADDR_FRAME, 16'h0007, 31, 4'h0, 4'h0, data);
-    spi_transfer(1'b1, ADDR_FRAME, 16'h0000, 12, 4'h0, 4'h0, data);
+    spi_transfer(1'b0, ADDR_FRAME, 16'h0007, 20, 4'h0, 4'h0, 0.0, data);
+    spi_transfer(1'b0, ADDR_FRAME, 16'h0007, 31, 4'h0, 4'h0, 0.0, data);
+    spi_transfer(1'b1, ADDR_FRAME, 16'h0000, 12, 4'h0, 4'h0, 0.0, data);
     read_check(ADDR_FRAME, 16'h0015, "FRAME after cut transfers");
-    spi_transfer(1'b0, ADDR_CONTROL, 16'h0001, 4, 4'h0, 4'h0, data);
+    spi_transfer(1'b0, ADDR_CONTROL, 16'h0001, 4, 4'h0, 4'h0, 0.0, data);
     read_check(ADDR_CONTROL, 16'h0000, "CONTROL after a cut transfer");
 
     // counters and interrupts from one-interval frames
@@ -1224,31 +1327,43 @@ module gavdos_dfr_tb;
       set_channel(c, 32, 1, 1'b0);
     spi_write(ADDR_IRQ_ENABLE, 16'h0000);
     pattern = '{0, 1, 2, 3};
-    stream_intervals = 1;
-    push_interval(0, 300, -1, 0);
-    push_stream(0, 2);
-    push_interval(1, 128, 0, 0);
-    push_interval(1, 100, 0, 0);
-    push_stream(1, 1);
-    push_interval(2, 17, -1, 0);
-    push_stream(2, 1);
+    source.stream_intervals = 1;
+    source.push_interval(0, 300, -1, 0);
+    source.push_stream(0, 1);
+    repeat (4)
+      source.push_interval(0, 64, 0, 0);
+    source.push_interval(1, 7, -1, 0);
+    source.push_interval(1, 128, 0, 0);
+    source.push_interval(1, 100, 0, 0);
+    source.push_stream(1, 2);
+    source.push_interval(2, 17, -1, 0);
+    source.push_stream(2, 1);
+    repeat (2)
+      source.push_interval(2, 64, 0, 0);
+    source.push_stream(2, 1);
+    source.push_interval(3, 9, -1, 0);
+    repeat (3)
+      source.push_interval(3, 64, 0, 0);
     input_enabled = 1'b1;
     wait_drained(200_000.0, "spi traffic");
+
+    // overruns while the drain is held
     spi_write(ADDR_CONTROL, 16'h0020);
     wait_status(16'h0020, 16'h0020, 20_000.0, "OUTPUT_RESET effective");
-    push_stream(3, 3);
-    while (input_queue[3].size() > 0)
+    for (int c = 0; c < CHANNELS; c++)
+      source.push_stream(c, 3 + c);
+    while (!source.empty())
       @(posedge core_clk);
     #(2000.0);
     spi_write(ADDR_CONTROL, 16'h0000);
     wait_drained(200_000.0, "spi overrun traffic");
-    expect_model(0, 2, 0, 0, 300);
-    expect_model(1, 2, 1, 0, 0);
-    expect_model(2, 1, 0, 0, 17);
-    expect_model(3, 2, 0, 1, 0);
+    expect_model(0, 3, 4, 1, 300);
+    expect_model(1, 5, 1, 2, 7);
+    expect_model(2, 4, 2, 3, 17);
+    expect_model(3, 2, 3, 4, 9);
     check_counters();
 
-    read_check(ADDR_IRQ_STATUS, 16'h0104, "IRQ_STATUS");
+    read_check(ADDR_IRQ_STATUS, 16'h01FE, "IRQ_STATUS");
     if (irq !== 1'b0)
       error("irq high with every interrupt disabled");
     spi_write(ADDR_IRQ_ENABLE, 16'h0100);
@@ -1263,12 +1378,162 @@ module gavdos_dfr_tb;
     if (irq !== 1'b0)
       error("irq high after its interrupt was cleared");
 
-    // write clears a counter
-    spi_write(ADDR_SYMBOLS_DISCARDED, 16'h1234);
-    spi_write(ADDR_FRAMES_SENT + 7'd3, 16'h0000);
-    spi_write(ADDR_FRAMES_DISCARDED + 7'd1, 16'h0000);
-    spi_write(ADDR_FRAMES_OVERRUN + 7'd3, 16'h0000);
+    // each counter cleared alone, the others hold distinct counts
+    for (int c = CHANNELS - 1; c >= 0; c--) begin
+      spi_write(ADDR_SYMBOLS_DISCARDED + 7'(c), 16'h1234);
+      check_counters();
+      spi_write(ADDR_FRAMES_OVERRUN + 7'(c), 16'hFFFF);
+      check_counters();
+      spi_write(ADDR_FRAMES_DISCARDED + 7'(c), 16'h0000);
+      check_counters();
+      spi_write(ADDR_FRAMES_SENT + 7'(c), 16'h00FF);
+      check_counters();
+    end
     spi_write(ADDR_INPUT_DROPS, 16'h0000);
+    check_counters();
+
+    // counter saturation, one unaligned symbol every dmd_clk cycle
+    spi_write(ADDR_ALIGN, 16'h0001);
+    pattern = '{0};
+    source.push_interval(0, 65_540, -1, 0);
+    wait_drained(3_000_000.0, "saturation traffic");
+    read_check(ADDR_SYMBOLS_DISCARDED, 16'hFFFF, "SYMBOLS_DISCARDED[0] after 65540 symbols");
+    spi_write(ADDR_SYMBOLS_DISCARDED, 16'h0000);
+    check_counters();
+  endtask
+
+  // edges count from rst_n or test_mode rising, and mac_clk carries the group 3 clock
+  // forked by the test-mode run alone, so that the functional runs carry no process woken on every edge
+  task automatic watch_scan_clock();
+    bit mac_due;
+    forever begin
+      @(posedge core_clk);
+      if (!test_mode || !rst_n) begin
+        scan_edge = 0;
+        tester_state = CYCLE_HOLD;
+      end else begin
+        scan_edge++;
+        mac_due = (tester_state == CYCLE_SHIFT && scan_edge % 4 == 3) ||
+                  (tester_state == CYCLE_CAPTURE && scan_edge % 4 == 0);
+
+        // scan_en is registered at the last edge of each tester cycle
+        if (scan_edge % 4 == 3) begin
+          case (tester_state)
+            CYCLE_SHIFT: tester_state = scan_en ? CYCLE_SHIFT : CYCLE_IDLE;
+            CYCLE_IDLE: tester_state = CYCLE_CAPTURE;
+            CYCLE_CAPTURE: tester_state = CYCLE_AFTER;
+            default: tester_state = scan_en ? CYCLE_SHIFT : CYCLE_HOLD;
+          endcase
+        end
+
+        #(core_period / 4.0);
+        if (scan_checking && mac_clk !== mac_due)
+          error($sformatf("test mode edge %0d: mac_clk %b, the group 3 clock %b", scan_edge, mac_clk, mac_due));
+        #(core_period / 2.0);
+        if (scan_checking && mac_clk !== 1'b0)
+          error($sformatf("test mode edge %0d: mac_clk high while core_clk is low", scan_edge));
+      end
+    end
+  endtask
+
+  task automatic next_tester_cycle();
+    do begin
+      @(posedge core_clk);
+      #(2.0);
+    end while (scan_edge % 4 != 3);
+  endtask
+
+  task automatic check_outputs_low(input string when);
+    if (mac_valid !== 1'b0 || mac_sop !== 1'b0 || mac_data !== 21'h0 || irq !== 1'b0 || spi_miso !== 1'b0)
+      error($sformatf("%s: mac_valid %b mac_sop %b mac_data %06h irq %b spi_miso %b", when, mac_valid, mac_sop,
+                      mac_data, irq, spi_miso));
+  endtask
+
+  // only what the scan chains leave alone is checked in test mode, because the final netlist
+  // shifts every scan flop where the RTL clocks it functionally
+  task automatic run_test_mode();
+    logic [15:0] command;
+    boot();
+    fork
+      watch_scan_clock();
+    join_none
+
+    // stop the chip in mid-drain with bit 15 of ID on spi_miso
+    set_frame(1);
+    set_channel(0, 32, 1, 1'b0);
+    pattern = '{0};
+    source.stream_intervals = 1;
+    source.push_stream(0, 2);
+    input_enabled = 1'b1;
+    wait_tag(0, 0, 100_000.0);
+    input_enabled = 1'b0;
+    monitor_enabled = 1'b0;
+    dmd_clock_stopped = 1'b1;
+    spi_clock_stopped = 1'b1;
+    #(SPI_PERIOD + 10.0);
+    dmd_valid = 1'b0;
+    dmd_data = 12'h000;
+    command = {1'b1, ADDR_ID, 8'h00};
+    spi_csn = 1'b0;
+    for (int i = 15; i >= 0; i--) begin
+      spi_mosi = command[i];
+      #(SPI_PERIOD / 2.0);
+      spi_sclk = 1'b1;
+      #(SPI_PERIOD / 2.0);
+      spi_sclk = 1'b0;
+    end
+    if (spi_miso !== 1'b1)
+      error("bit 15 of ID is not on spi_miso after the 16th SCLK rise");
+    @(negedge core_clk);
+    for (int cycle = 0; cycle < 4000 && mac_valid !== 1'b1; cycle++)
+      @(negedge core_clk);
+    if (mac_valid !== 1'b1)
+      error("mac_valid never rose in the drain");
+    #(1.0);
+    test_mode = 1'b1;
+    scan_checking = 1'b1;
+    repeat (12) @(posedge core_clk);
+    if (mac_valid !== 1'b1 || spi_miso !== 1'b1)
+      error($sformatf("mac_valid %b spi_miso %b moved in test mode before any shift", mac_valid, spi_miso));
+
+    // rst_n reaches the reset nets without a clock
+    #(3.0);
+    rst_n = 1'b0;
+    #(1.0);
+    check_outputs_low("right after rst_n fell in test mode");
+    spi_csn = 1'b1;
+    spi_mosi = 1'b0;
+    #(40.0);
+    @(negedge core_clk);
+    #(2.0);
+    rst_n = 1'b1;
+
+    // loads of six, two and one shift cycles, the second raised in the cycle after a capture
+    for (int cycle = 0; cycle < 26; cycle++) begin
+      next_tester_cycle();
+      scan_en = (cycle >= 1 && cycle <= 6) || cycle == 10 || cycle == 11 || cycle == 18;
+    end
+    rst_n = 1'b0;
+    #(1.0);
+    check_outputs_low("right after rst_n fell in test mode after the loads");
+
+    // back to functional operation through a chip reset
+    #(40.0);
+    scan_checking = 1'b0;
+    test_mode = 1'b0;
+    dmd_clock_stopped = 1'b0;
+    spi_clock_stopped = 1'b0;
+    reset_bench_model();
+    #(200.0);
+    release_reset();
+    read_check(ADDR_ID, 16'hDF01, "ID after test mode");
+    set_frame(1);
+    set_channel(0, 32, 1, 1'b0);
+    source.queue[0].delete();
+    source.push_stream(0, 2);
+    input_enabled = 1'b1;
+    wait_drained(200_000.0, "traffic after test mode");
+    expect_model(0, 2, 0, 0, 0);
     check_counters();
   endtask
 
@@ -1280,8 +1545,8 @@ module gavdos_dfr_tb;
     set_frame(1);
     spi_write(ADDR_IRQ_ENABLE, 16'h0200);
     pattern = '{0, 1, 2, 3};
-    stream_intervals = 1;
-    push_stream(0, 2);
+    source.stream_intervals = 1;
+    source.push_stream(0, 2);
     input_enabled = 1'b1;
 
     // refused while the channels run
@@ -1310,6 +1575,7 @@ module gavdos_dfr_tb;
       if (irq !== 1'b1)
         error("irq low after BIST done");
       spi_write(ADDR_IRQ_STATUS, 16'h0200);
+      read_check(ADDR_IRQ_STATUS, 16'h0000, "IRQ_STATUS after clearing BIST done");
       signature = bist_signature(last_rows[run]);
       for (int c = 0; c < CHANNELS; c++)
         for (int k = 0; k < 4; k++)
@@ -1318,17 +1584,21 @@ module gavdos_dfr_tb;
       if (run == 0) begin
         spi_write(ADDR_BIST_LAST, 16'h03FF);
         spi_write(ADDR_BIST_CONTROL, 16'h0001);
+        spi_read(ADDR_STATUS, data);
+        if (data[10] !== 1'b1)
+          error($sformatf("STATUS 0x%04h while BIST runs", data));
         spi_write(ADDR_BIST_CONTROL, 16'h0002);
         spi_read(ADDR_BIST_STATUS, data);
         if (data[0] !== 1'b0 || data[2] !== 1'b1)
           error($sformatf("BIST_STATUS 0x%04h after abort", data));
+        read_check(ADDR_STATUS, 16'h001E, "STATUS after abort");
       end
     end
 
     // the datapath works again after the test
     spi_write(ADDR_CONTROL, 16'h0000);
     for (int ch = 0; ch < CHANNELS; ch++)
-      push_stream(ch, 2);
+      source.push_stream(ch, 2);
     wait_drained(200_000.0, "traffic after BIST");
     check_counters();
   endtask
@@ -1342,21 +1612,19 @@ module gavdos_dfr_tb;
       discards_at_clear[ch] = 0;
       overruns_at_clear[ch] = 0;
       sent_count[ch] = 0;
-      stream_interval[ch] = 0;
       pause_start[ch] = -1.0;
       pause_end[ch] = -1.0;
       strobe_hold_start[ch] = -1.0;
       strobe_hold_end[ch] = -1.0;
-      random_state[ch] = 32'h1234_5678 + 32'h9E37_79B9 * (ch + 1);
     end
-    random_state[CHANNELS] = 32'h0BAD_5EED;
+    source = new();
     for (int a = 0; a < 128; a++)
       counter_base[a] = 0;
     errors = 0;
     slot_expected = null;
 
     if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+      error("no +test= given");
     case (test_name)
       "workload": run_workload();
       "orderings": run_orderings();
@@ -1369,6 +1637,7 @@ module gavdos_dfr_tb;
       "reset_output": run_reset_output();
       "spi": run_spi();
       "bist": run_bist();
+      "test_mode": run_test_mode();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
