@@ -40,3 +40,12 @@ Runs
      - not routed
      - 604,000
      - 002_placement
+   * - Full chip, scan stitched, ``SCE`` on the shift register
+     - detailed placement, shift simulation
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - not routed
+     - 604,000
+     - 003_scan
