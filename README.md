@@ -10,29 +10,33 @@ does not apply.
 
 ![placement](runs/placement.png)
 
-The chip is placed but not yet routed, and it is not signed off.
+The chip is placed with its scan chains stitched, its clock tree and routing are under way, and it is not signed off.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock | 102.4 MHz (9.766 ns) | +0.53 ns setup slack at placement, slow corner, ideal clocks | runs/002_placement |
-| Drain rate on the MAC bus | 500 words per 1,000 core cycles | bench `test=workload`, see status | bench |
-| Standard cells | about 31,000 (plan, at `WB_DEPTH` 2) | 27,475 at `WB_DEPTH` 1 | runs/001_trial_synthesis |
-| Utilization | 52% | 49.9% (the SRAM row width sets the core) | runs/002_placement |
-| Clock insertion / skew | 3.5 ns / 0.6 ns | not measured yet (no clock tree) | |
-| Hold buffers | under 10% of cell area | not measured yet | |
-| Setup and hold, func, shift, capture | no negative slack | not measured yet | |
-| Static IR, functional and shift | 2% at 1.25 times (1.6% on the workload) | not measured yet | |
-| Scan chains | 8, lengths within 5% | not stitched yet | |
+| Drain rate on the MAC bus | 500 words per 1,000 core cycles | 500 over the full-drain window | bench `test=workload` |
+| Standard cells | about 31,000 (plan, at `WB_DEPTH` 2) | 27,475 at `WB_DEPTH` 1 (33,428 at 2) | runs/001_trial_synthesis |
+| Utilization | 52% | 49.9% at placement (the SRAM row width sets the core), 51.3% after the first clock tree | runs/002_placement, `make utilization` |
+| Scan chains | 8, lengths within 5%, groups within 2% | 730 to 731 flops, groups within 0.05%; flush and capture pass on all chains | runs/003_scan |
+| Clock insertion / skew | 3.5 ns / 0.6 ns | first trees miss: `mac_div` 3.8 ns, `core_clk` skew 0.68 ns (estimate from placement parasitics) | `make clock-tree` |
+| Hold buffers | under 10% of cell area | 4.95% after the first clock tree | `make hold-buffers` |
+| Setup and hold, func, shift, capture | no negative slack | not signed off; routing under way | |
+| Static IR, shift | 2% at 1.25 times | 1.14% VDD, 1.74% VSS, estimate on a clock-tree netlist | `make shift-ir` |
+| Static IR, functional | 1.6% on the workload | not measured yet (no routed database) | |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | CI |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.0% of branches | `make coverage` |
 | DRC, LVS | clean | no GDS yet | |
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`), interface (`doc/interface.rst`), review table
-(`doc/design_review.rst`) and bank-sharing model check (`doc/model_check.rst`); the full RTL;
-constraints by mode; the flow through detailed placement; `signoff run --early` on the placed
-database.
+(`doc/design_review.rst`), scan specification (`doc/scan.rst`), integration notes and
+bank-sharing model check (`doc/model_check.rst`); the full RTL; the bench with mutants and
+coverage above their bars; constraints by mode; the flow through detailed placement with
+stitched chains; `signoff run --early` on the placed database.
 
 Open: see `signoff/pending`, which lists every item that is not met with its figure.
 
@@ -44,6 +48,8 @@ Open: see `signoff/pending`, which lists every item that is not met with its fig
 | `make bench` | The bench on the RTL through `signoff` |
 | `make place` | Synthesis to detailed placement under `build/orfs` |
 | `make place_timing` | Placed timing at the slow corner |
+| `make chain_check`, `make shift_sim` | Scan chain check and shift simulation on the placed netlist |
+| `make reset-x`, `make clock-tree`, `make hold-buffers`, `make utilization`, `make shift-ir` | The project's own measurements of what `signoff` does not measure |
 | `make model` | The Murphi models (needs the Debian package `rumur`) |
 | `make signoff` | The whole sign-off run |
 
@@ -59,5 +65,5 @@ KLayout, the IHP SG13G2 PDK under `$PDK_ROOT`, and Rumur for `make model`.
 | `flow/` | ORFS configuration, SDC by mode and the flow's Tcl hooks |
 | `scripts/` | The project's own checks and measurements |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
-| `doc/` | Specification, interface, design review, model check |
+| `doc/` | Specification, interface, scan, integration notes, design review, model check |
 | `runs/` | Table of runs and a record of each run that decided something |
