@@ -49,3 +49,10 @@ The capture compare masks 768 bits: the SRAM capture registers and the MISRs, wh
 macros' undriven outputs in test mode. The expected capture values are the flip-flops' ``D``
 pins sampled before the capture edge, so they are not independent of the netlist. The flush
 and the reset read-out are. Nothing has been simulated after the clock tree yet.
+
+Placed timing with the chains stitched (``flow.sdc``, slow corner, ideal clocks) first read
+-6.84 ns: the chain ends reach ``mac_data[7:0]`` through the scan-out muxes, and the flow's
+view, with ``test_mode`` free, timed them against ``mac_clk``. The functional bus is launched by
+``mac_div`` only, so the flow's view now drops ``core_clk`` to ``mac_data`` (the shift mode
+times these paths against the tester strobe). Setup is then +0.44 ns, the worst paths coming
+from ``test_mode`` into the SRAM enables and the credit loop of the drain arbiter.

@@ -42,9 +42,9 @@ Runs
      - 002_placement
    * - Full chip, scan stitched, ``SCE`` on the shift register
      - detailed placement, shift simulation
-     - n/a
-     - n/a
-     - n/a
+     - +0.44
+     - 0
+     - -0.65 (before the tree)
      - not routed
      - not routed
      - 604,000

@@ -86,4 +86,7 @@ if {![info exists test_pins_held] || !$test_pins_held} {
 if {![info exists test_pins_held] || !$test_pins_held} {
   set_false_path -from [get_ports {dmd_data[*]}] -to [get_clocks spi_sclk]
   set_false_path -from [get_ports test_mode] -to [get_ports {mac_data[*]}]
+  # core_clk data reach mac_data[7:0] only as the chain ends behind the scan-out
+  # muxes; the functional bus is launched by mac_div
+  set_false_path -from [get_clocks core_clk] -to [get_ports {mac_data[*]}]
 }
