@@ -37,6 +37,11 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 modes = ["shift", "capture"]
 
+# the board's 10 pF is beyond the pads' Liberty limits, though inside their tables
+[[timing.macro_pin]]
+name = ["u_pad_mac_clk/pad", "u_pad_mac_valid/pad", "u_pad_mac_sop/pad", "u_pad_mac_data_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
+reason = "the output pads' Liberty gives 0.7 to 2.6 pF and 1.2 ns as limits, below the specification's 10 pF board load, while their delay tables reach 10 to 30 pF; the pad pins are held to the SDC's load and the tables' range"
+
 [[allow]]
 what = "latch"
 names = ["u_scan_lockup_*"]

@@ -52,7 +52,8 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 # reset, interrupt and test pins on core_clk
 # rst_n and test_mode reach every flop through the reset bypass and cross the
 # die, so the board and tester must drive them within 1 ns of the core_clk edge.
-set core_arrival [at_mean_arrival core_clk]
+# at the pads these pins are timed against the core_clk pin edge
+set core_arrival [list -clock core_clk]
 set_input_delay {*}$core_arrival -max 1.0 [get_ports {rst_n test_mode}]
 set_input_delay {*}$core_arrival -max 4.0 [get_ports scan_en]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports {rst_n test_mode scan_en}]

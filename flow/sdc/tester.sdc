@@ -17,7 +17,8 @@ source /opt/signoff/sdc.tcl
 # In test modes the tester drives and strobes every pin on core_clk, scan data
 # on dmd_data[7:0] and mac_data[7:0] included.
 set tester_inputs [get_ports {dmd_clk dmd_valid dmd_data[*] spi_sclk spi_csn spi_mosi}]
-set core_arrival [at_mean_arrival core_clk]
+# at the pads these pins are timed against the core_clk pin edge
+set core_arrival [list -clock core_clk]
 set_input_delay {*}$core_arrival -max 4.0 $tester_inputs
 set_input_delay {*}$core_arrival -min 0.0 $tester_inputs
 set_output_delay {*}$core_arrival -max 4.0 [all_outputs]
