@@ -49,3 +49,12 @@ Runs
      - not routed
      - 604,000
      - 003_scan
+   * - Run 8, tree, route and fill, no scan stitch
+     - GDS, layout sign-off
+     - -0.29 (func, slow)
+     - -0.50
+     - -1.53 (func, slow)
+     - 0
+     - 0 (router)
+     - 3,872,667 with SRAMs (51% of the core)
+     - 004_first_route
