@@ -25,7 +25,7 @@ ci:
 	scripts/ci.sh
 
 signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+	scripts/signoff.sh
 
 clean:
 	rm -rf build/orfs build/signoff

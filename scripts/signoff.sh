@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# the whole sign-off: the signoff command, then the project's own measurements on the final database
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+final=build/orfs/results/ihp-sg13g2/gavdos_dfr/base/6_final.odb
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        echo "=== $name: passed"
+        passed=$((passed + 1))
+    else
+        echo "=== $name: FAILED"
+        failed=$((failed + 1))
+    fi
+}
+
+if [ ! -f "$final" ]; then
+    echo "no final database $final"
+    exit 1
+fi
+
+step "signoff" signoff run signoff/gavdos_dfr.toml -j "${NUM_CORES:-8}"
+step "scan chains" env SCAN_ODB=$final make chain_check
+step "shift simulation" env SCAN_ODB=$final make shift_sim
+step "four-state reset simulation" make reset-x
+step "clock insertion and skew" make clock-tree MEASURE_ODB=$final
+step "hold buffers" make hold-buffers MEASURE_ODB=$final
+step "utilization" make utilization MEASURE_PLACED_ODB=$final
+step "shift IR" make shift-ir MEASURE_ODB=$final
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
