@@ -85,7 +85,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
   -sink_clustering_max_diameter 60 -distance_between_buffers 300 -apply_ndr none \
   -root_buf sg13g2_buf_16 -buf_list sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.2
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_setup.tcl

@@ -81,7 +81,7 @@ utl::info FLW 931 "$index SRAMs joined to their register trees"
 # At the fast corner the MAC data reach their pads as early as the
 # forwarded clock reaches its own, so each output pad gets a delay cell.
 set core [$block getCoreArea]
-set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set ports {mac_valid mac_sop}
 for {set bit 0} {$bit < 21} {incr bit} {
   lappend ports mac_data_$bit
@@ -101,6 +101,34 @@ foreach port $ports {
 }
 global_connect
 detailed_placement
+
+# formatter hold
+# mac_div reaches the formatter some 1.5 ns after core_clk reaches the output
+# FIFO, and repair can't judge that crossing with both corners loaded (see
+# below), so every formatter data input takes two delay cells.
+foreach cell [get_cells u_core/u_formatter/*] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set pin [$inst findITerm D]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    continue
+  }
+  set net [$pin getNet]
+  lassign [$pin getAvgXY] ok x y
+  $pin disconnect
+  for {set stage 0} {$stage < 2} {incr stage} {
+    set cell [odb::dbInst_create $block $delay_cell formatter_hold_${index}_$stage]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block formatter_hold_${index}_net_$stage]
+    [$cell findITerm X] connect $net
+  }
+  $pin connect $net
+  incr index
+}
 
 # constraints again, with the tree in place
 source $::env(TREE_SDC_FILE)
