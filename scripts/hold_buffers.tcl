@@ -10,8 +10,8 @@ set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 
 # hold cells by name
-# the resizer names each buffer that hold repair inserts hold<n>, and the flow's own delay cells
-# are dly<n>. delay-cell masters under other names are listed apart, so a change of naming shows
+# the resizer names each buffer that hold repair inserts hold<n>, the flow's own delay cells are
+# dly<n>, and the clock repair's hold cells at the MAC pads and formatter are *_hold_*. delay-cell masters under other names are listed apart, so a change of naming shows
 set cell_area 0.0
 set hold_count 0
 set hold_area 0.0
@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] / $micron * [$master getHeight] / $micron}]
   set cell_area [expr {$cell_area + $area}]
   set leaf [lindex [split [$inst getName] /] end]
-  if {[string match hold* $leaf] || [string match dly* $leaf]} {
+  if {[string match hold* $leaf] || [string match dly* $leaf] || [string match *_hold_* $leaf]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
     dict incr hold_masters [$master getName]
