@@ -11,7 +11,8 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 
 # hold cells by name
 # the resizer names each buffer that hold repair inserts hold<n>, the flow's own delay cells are
-# dly<n>, and the clock repair's hold cells at the MAC pads and formatter are *_hold_*. delay-cell masters under other names are listed apart, so a change of naming shows
+# dly<n>, and the clock repair's hold cells at the MAC pads and formatter are *_hold_*.
+# delay-cell masters under other names are listed apart, so a change of naming shows
 set cell_area 0.0
 set hold_count 0
 set hold_area 0.0
