@@ -27,7 +27,7 @@ input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "irq"
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 1.0]
 modes = ["func"]
 
 # tester pins in the test modes, against the core clock

@@ -57,7 +57,9 @@ set core_arrival [list -clock core_clk]
 set_input_delay {*}$core_arrival -max 1.0 [get_ports {rst_n test_mode}]
 set_input_delay {*}$core_arrival -max 4.0 [get_ports scan_en]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports {rst_n test_mode scan_en}]
-set_output_delay {*}$core_arrival -max 2.0 [get_ports irq]
+# irq is a level that the host samples on its own clock; 1 ns leaves room for the
+# clock tree's insertion and the pad's 4 ns into the board load
+set_output_delay {*}$core_arrival -max 1.0 [get_ports irq]
 set_output_delay {*}$core_arrival -min 0.0 [get_ports irq]
 
 # asynchronous crossings
