@@ -58,3 +58,12 @@ Runs
      - 0 (router)
      - 3,872,667 with SRAMs (51% of the core)
      - 004_first_route
+   * - Run 10, stitched, tree, route, fill, seal ring
+     - GDS, layout and timing sign-off
+     - -7.42 (func, slow, scan inputs)
+     - -37.44
+     - -3.75 (func, slow, scan inputs)
+     - 0
+     - 0 (router)
+     - 719,656 (51.4% with SRAMs)
+     - 005_stitched_route

@@ -8,9 +8,9 @@ staggered shift groups and a March C- BIST, and is implemented flat with its 75-
 one level, `gavdos_dfr`. Since the chip has a single level, flat timing across a hierarchy
 does not apply.
 
-![placement](runs/placement.png)
+![layout](runs/layout.png)
 
-The chip is placed with its scan chains stitched, its clock tree and routing are under way, and it is not signed off.
+The chip is routed to a GDS with its scan chains stitched (runs/005_stitched_route), and it is not signed off: timing, clock slew and electrical checks still fail, and DRC, LVS, power and IR have not been run. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -21,14 +21,15 @@ The chip is placed with its scan chains stitched, its clock tree and routing are
 | Standard cells | about 31,000 (plan, at `WB_DEPTH` 2) | 27,475 at `WB_DEPTH` 1 (33,428 at 2) | runs/001_trial_synthesis |
 | Utilization | 52% | 49.9% at placement (the SRAM row width sets the core), 51.3% after the first clock tree | runs/002_placement, `make utilization` |
 | Scan chains | 8, lengths within 5%, groups within 2% | 730 to 731 flops, groups within 0.05%; flush and capture pass on all chains | runs/003_scan |
-| Clock insertion / skew | 3.5 ns / 0.6 ns | first trees miss: `mac_div` 3.8 ns, `core_clk` skew 0.68 ns (estimate from placement parasitics) | `make clock-tree` |
+| Clock insertion / skew | 3.5 ns / 0.6 ns | first trees miss: `mac_div` 3.8 ns, `core_clk` skew 0.68 ns (estimate from placement parasitics); routed clock slew 783 ps at 13 sinks | `make clock-tree`, runs/005_stitched_route |
 | Hold buffers | under 10% of cell area | 4.95% after the first clock tree | `make hold-buffers` |
-| Setup and hold, func, shift, capture | no negative slack | not signed off; routing under way | |
+| Setup and hold, func, shift, capture | no negative slack | routed: func setup -7.42 ns and hold -3.75 ns on scan-input paths that func must exclude; -0.44 ns on the credit loop in shift | runs/005_stitched_route |
 | Static IR, shift | 2% at 1.25 times | 1.14% VDD, 1.74% VSS, estimate on a clock-tree netlist | `make shift-ir` |
-| Static IR, functional | 1.6% on the workload | not measured yet (no routed database) | |
+| Static IR, functional | 1.6% on the workload | not run yet | |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | CI |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.0% of branches | `make coverage` |
-| DRC, LVS | clean | no GDS yet | |
+| Routing | no violation, Metal1 to Metal5 | 0 router violations, 3.85 m of wire on Metal2 to Metal5 | runs/005_stitched_route |
+| DRC, LVS | clean | not run yet on the routed GDS | |
 
 ## Status
 
