@@ -43,7 +43,7 @@ Causes and the next fixes:
 
 ``make gds`` itself stopped at its last step, the seal ring and fill of
 ``flow/scripts/seal_fill.py``, because the recipe did not pass the DEF that the script reads
-the die from (fixed in ``flow/Makefile.inc``). The step was then started by hand and had not
-finished when this record was written, so the GDS with seal ring and fill is unchecked. DRC,
+the die from (fixed in ``flow/Makefile.inc``). Run by hand, the step took 11 minutes and
+wrote the GDS with seal ring and fill, which no DRC has read yet. DRC,
 LVS, power, IR, gate simulation, equivalence and crossings have not been run on this database
 yet.
