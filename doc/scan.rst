@@ -196,7 +196,18 @@ Protocol
 A tester cycle is four core periods. It starts at the rising ``core_clk`` edge that sets the
 phase counter to 3, which is the third edge after ``rst_n`` rises with ``test_mode`` high, and
 then every fourth edge. Its four edges are numbered 1 to 4, and edge 4 also starts the next
-cycle. Inputs change 2 ns after the start and outputs are strobed at 7 ns, before edge 1.
+cycle. Inputs change between 0 and 4 ns after a ``core_clk`` edge at the pin (2 ns after the
+start of the cycle). Each output is strobed in the core period before the next pulse of the
+group that drives it, at least 4 ns ahead of that pulse at the pin, so scan-out bit
+``mac_data[c]`` is strobed before edge ``c / 2 + 1`` of the next cycle. A value that a group
+launches therefore has four core periods to reach its pad, which ``shift.sdc`` and
+``capture.sdc`` state as a multicycle path from the group clocks to the outputs.
+
+The group clocks reach their flops 3 to 4.5 ns after the ``core_clk`` pin edge at the slow
+corner, later than an input that changes right after that edge. The scan inputs and the
+functional inputs that capture mode samples therefore carry hold delay in front of their
+first flops, which the repair rounds after routing insert against ``shift.sdc`` and
+``capture.sdc``.
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 config=signoff/gavdos_dfr.toml
-placed=build/orfs/results/ihp-sg13g2/gavdos_dfr/base/3_3_place_gp.odb
+placed=build/orfs/results/ihp-sg13g2/gavdos_dfr/base/3_place.odb
 passed=0
 failed=0
 
@@ -21,8 +21,8 @@ step() {
     fi
 }
 
-step "sign-off: lock, design, bench, mutants" \
-    signoff run $config --only lock,design,bench,goals,mutants --out build/signoff/ci -j "${NUM_CORES:-8}"
+step "sign-off: lock, design, bench, goals, mutants, coverage" \
+    signoff run $config --only lock,design,bench,goals,mutants,coverage --out build/signoff/ci -j "${NUM_CORES:-8}"
 step "flow through placement, scan stitched" make place
 step "flow checks: constraints, macros, supplies" make flow_check
 step "sign-off early on the placed database" \

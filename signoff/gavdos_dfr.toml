@@ -2,10 +2,14 @@ include = "signoff/gavdos_dfr.limits.toml"
 design = "design.json"
 patience = 6
 
+# the final layout is the flow variant of the repair rounds on the routed database
+[vars]
+final = "build/orfs/results/ihp-sg13g2/gavdos_dfr/eco"
+
 [files]
 synth = "build/orfs/results/ihp-sg13g2/gavdos_dfr/base/1_2_yosys.v"
-odb = "build/orfs/results/ihp-sg13g2/gavdos_dfr/base/6_final.odb"
-gds = "build/orfs/results/ihp-sg13g2/gavdos_dfr/base/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 # pads are kit cells outside the standard-cell library
 [[corner]]
@@ -67,6 +71,45 @@ reason = "no assignment gives a region state one of the two unused codes"
 module = "dfr_frame_state"
 text = ["else if (discards_total > 3'd3) begin"]
 reason = "at most two discard events share a cycle and symbols of one channel arrive at least three core cycles apart, so no more than one discard is ever owed"
+
+# clock-domain crossings (doc/plan.rst, clocking and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_input_fifo.write_gray", "u_core.u_input_fifo.write_binary[3]", "u_core.u_input_fifo.read_gray", "u_core.u_input_fifo.read_binary[3]", "u_core.u_input_fifo.drop_toggle", "u_core.u_spi_slave.cmd_req", "u_core.u_regs.cmd_ack"]
+reason = "the input FIFO's Gray pointers (synthesis keeps one register for the equal top bits of the binary and Gray counts), the drop toggle, and the SPI request and acknowledge toggles each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "in the test modes the reset bypass takes rst_n past the synchronizers to every register, and the tester holds it steady from before the first shift to after the unload"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+to = ["u_core.u_clock_reset.u_reset_dmd.stage1", "u_core.u_clock_reset.u_reset_dmd.stage2", "u_core.u_clock_reset.u_reset_spi.stage1", "u_core.u_clock_reset.u_reset_spi.stage2"]
+reason = "rst_n asserts asynchronously and is released in each domain by its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_regs.input_reset_req"]
+reason = "INPUT_RESET joins rst_n ahead of the dmd_clk reset synchronizer, which releases the demodulator side in its own domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_input_fifo.entries"]
+reason = "FIFO words: the core side reads an entry only after the synchronized write pointer has passed it, and the entry holds until the read pointer returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.cmd_addr", "u_core.u_spi_slave.cmd_read", "u_core.u_spi_slave.cmd_wdata"]
+reason = "the SPI command holds from its request toggle until the acknowledge returns, and the core reads it only while the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.cmd_rdata"]
+reason = "the read word holds from the acknowledge toggle until the next command, and the SPI side loads it only once the synchronized acknowledge equals its request"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

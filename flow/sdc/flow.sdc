@@ -72,13 +72,31 @@ foreach other {dmd_clk spi_sclk} {
   set_false_path -hold -from [get_clocks $other] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $other]
 }
+# The SPI command words hold from their request toggle until the acknowledge,
+# and the registers take them two core edges after the toggle reaches the
+# first synchronizer stage, so they are bounded to two core periods.  Their
+# paths also carry the hold delay that capture mode needs, where the SPI flops
+# are clocked through their test mux.
+set_max_delay 19.0 -ignore_clock_latency \
+  -from [get_cells {u_core/u_spi_slave/cmd_addr* u_core/u_spi_slave/cmd_read* u_core/u_spi_slave/cmd_wdata*}] \
+  -to [get_clocks core_clk]
 
-# functional pins against the test clocks
+# functional pins in the test modes, for the flow's repair
 # With test_mode free, the demodulator and SPI flops also see core_clk through
-# their test muxes.  A functional pin never meets that clock: in test modes the
-# tester drives these pins on core_clk, which the shift and capture modes time.
+# their test muxes, and dmd_data[7:0] also reach the chain heads.  The tester
+# drives these pins on core_clk in the test modes (tester.sdc), where hold at
+# the group clocks' insertion is the binding check.  The flow times them
+# against core_clk as well, so that repair sees that hold; their setup
+# window in the test modes is not one core period, so -max is 0 here and
+# shift.sdc and capture.sdc time it.  Their functional clocks never reach a
+# core_clk flop, and core_clk data never reach spi_miso against spi_sclk.
 if {![info exists test_pins_held] || !$test_pins_held} {
-  set_false_path -from [get_ports {dmd_data[*] dmd_valid spi_mosi spi_csn}] -to [get_clocks core_clk]
+  set tester_inputs [get_ports {dmd_data[*] dmd_valid spi_mosi spi_csn}]
+  set_input_delay -clock core_clk -max 0.0 -add_delay $tester_inputs
+  set_input_delay -clock core_clk -min 0.0 -add_delay $tester_inputs
+  set_false_path -from [get_clocks {dmd_clk spi_sclk}] \
+    -through [get_pins {u_pad_dmd_data_*/p2c u_pad_dmd_valid/p2c u_pad_spi_mosi/p2c u_pad_spi_csn/p2c}] \
+    -to [get_clocks core_clk]
   set_false_path -from [get_clocks core_clk] -to [get_ports spi_miso]
 }
 
@@ -93,3 +111,10 @@ if {![info exists test_pins_held] || !$test_pins_held} {
   # muxes; the functional bus is launched by mac_div
   set_false_path -from [get_clocks core_clk] -to [get_ports {mac_data[*]}]
 }
+
+# reset synchronizers
+# rst_n clears both stages of each synchronizer at once, and stage2 samples
+# stage1, which is still low at the edge that a release may straddle, so
+# stage2 and the reset it drives leave reset one edge later at most.  Removal
+# at these pins is therefore no timing requirement; recovery keeps its bound.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_core/u_clock_reset/u_reset_*/stage*/RESET_B}]

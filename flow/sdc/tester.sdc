@@ -27,3 +27,14 @@ set_output_delay {*}$core_arrival -min 0.0 [all_outputs]
 # rst_n bypasses the synchronizers and crosses the die
 set_input_delay {*}$core_arrival -max 1.0 [get_ports rst_n]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports rst_n]
+
+# strobes
+# In the test modes each group pulses once in four core periods, at edge
+# 4n + g in shift and at 4n in capture, so a value that a group launches holds
+# until that group's next pulse.  The tester strobes each output in the core
+# period before the next pulse of the group that drives it (scan description,
+# Protocol): setup is judged four core periods after the launch, and hold at
+# the launching edge.  The shift simulation checks in every cycle that no
+# group pulses out of turn.
+set_multicycle_path -setup 4 -from [get_clocks {scan_g0 scan_g1 scan_g2 scan_g3}] -to [all_outputs]
+set_multicycle_path -hold 3 -from [get_clocks {scan_g0 scan_g1 scan_g2 scan_g3}] -to [all_outputs]
