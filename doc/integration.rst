@@ -70,6 +70,6 @@ Hand-off views
 
 ``make signoff`` rebuilds the chip from the committed sources and runs the sign-off command
 and the project's own measurements. The views for integration are written under
-``build/orfs/results/ihp-sg13g2/gavdos_dfr/base``: the GDS (``6_final.gds``), the netlist,
+``build/orfs/results/ihp-sg13g2/gavdos_dfr/eco``, the flow variant of the last repair rounds: the GDS (``6_final.gds``), the netlist,
 SPEF, SDC by mode (``flow/sdc/func.sdc``, ``shift.sdc``, ``capture.sdc``) and the scan
 description.

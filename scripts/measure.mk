@@ -1,13 +1,14 @@
 MEASURE_RESULTS ?= $(or $(ORFS_RESULTS),build/orfs/results/ihp-sg13g2/gavdos_dfr/base)
+MEASURE_FINAL ?= $(or $(ECO_RESULTS),build/orfs/results/ihp-sg13g2/gavdos_dfr/eco)/6_final.odb
 MEASURE_OUT ?= build/measure
 MEASURE_THREADS ?= 3
 MEASURE_OPENROAD = openroad -no_init -threads $(MEASURE_THREADS) -exit
 
 # latest database past the clock tree, and past placement for utilization
-MEASURE_ODB ?= $(firstword $(wildcard $(addprefix $(MEASURE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)) \
-  $(MEASURE_RESULTS)/6_final.odb)
-MEASURE_PLACED_ODB ?= $(firstword $(wildcard $(addprefix $(MEASURE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb \
-  3_place.odb)) $(MEASURE_RESULTS)/6_final.odb)
+MEASURE_ODB ?= $(firstword $(wildcard $(MEASURE_FINAL) $(addprefix $(MEASURE_RESULTS)/,5_route.odb 4_cts.odb)) \
+  $(MEASURE_FINAL))
+MEASURE_PLACED_ODB ?= $(firstword $(wildcard $(MEASURE_FINAL) $(addprefix $(MEASURE_RESULTS)/,5_route.odb 4_cts.odb \
+  3_place.odb)) $(MEASURE_FINAL))
 
 .PHONY: reset-x clock-tree hold-buffers utilization shift-ir
 
@@ -28,3 +29,8 @@ utilization:
 
 shift-ir:
 	CHECK_ODB=$(MEASURE_ODB) MEASURE_THREADS=$(MEASURE_THREADS) scripts/shift_ir/run.sh $(MEASURE_OUT)/shift_ir
+
+.PHONY: bist-sim
+
+bist-sim:
+	BIST_ODB=$(MEASURE_ODB) scripts/bist_sim/run.sh $(MEASURE_OUT)/bist_sim

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-final=build/orfs/results/ihp-sg13g2/gavdos_dfr/base/6_final.odb
+final=build/orfs/results/ihp-sg13g2/gavdos_dfr/eco/6_final.odb
 passed=0
 failed=0
 
@@ -33,6 +33,7 @@ step "clock insertion and skew" make clock-tree MEASURE_ODB=$final
 step "hold buffers" make hold-buffers MEASURE_ODB=$final
 step "utilization" make utilization MEASURE_PLACED_ODB=$final
 step "shift IR" make shift-ir MEASURE_ODB=$final
+step "full-range BIST simulation" make bist-sim MEASURE_ODB=$final
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

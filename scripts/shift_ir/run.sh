@@ -3,7 +3,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 out=${1:-build/shift_ir}
-database=${CHECK_ODB:-build/orfs/results/ihp-sg13g2/gavdos_dfr/base/6_final.odb}
+database=${CHECK_ODB:-build/orfs/results/ihp-sg13g2/gavdos_dfr/eco/6_final.odb}
 threads=${MEASURE_THREADS:-3}
 lib=$FLOW_HOME/platforms/ihp-sg13g2/lib
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref

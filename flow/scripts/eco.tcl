@@ -1,0 +1,225 @@
+# One round of repair on the routed database.
+#
+# The flow repairs with one SDC, flow.sdc, in which the test pins are free and
+# the wires are estimates.  A round reads the routed database, extracts its
+# wires, reads one sign-off mode's SDC at the corners named and repairs what
+# that mode shows.  The last round routes what the others changed.
+# scripts/eco.sh runs the rounds in order.
+#
+# ECO_IN, ECO_OUT   databases
+# ECO_SDC           the mode's SDC, read from the project's root
+# ECO_CORNERS       slow, fast or both: the divided clock mac_div takes the
+#                   slow corner's latency at the fast one when both are loaded,
+#                   so func is repaired one corner at a time
+# ECO_STEPS         any of clock design setup hold, or route
+# ECO_CLOCK_SLEW    the clock-sink slew, in ns at the loaded corner, above
+#                   which sinks take a buffer of their own
+# ECO_SETUP_MARGIN, ECO_HOLD_MARGIN  in ns
+# ECO_LIB_DIR       the flow's run-time SRAM views
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
+set corner_libs [dict create \
+  slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+             $::env(ECO_LIB_DIR)/${sram}_slow_1p08V_125C.lib] \
+  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+             $::env(ECO_LIB_DIR)/${sram}_fast_1p32V_m55C.lib]]
+set corners $::env(ECO_CORNERS)
+set steps $::env(ECO_STEPS)
+set label "[file rootname [file tail $::env(ECO_SDC)]] ($corners)"
+
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [dict get $corner_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+
+# the flow's wire model, layers and global-route reserves
+source $platform/setRC.tcl
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) Metal5
+source flow/scripts/route_layers.tcl
+source flow/scripts/route_setup.tcl
+set_thread_count $::env(ECO_THREADS)
+
+# parasitics of the routed wires
+set spef [file join [file dirname $::env(ECO_OUT)] eco_[pid].spef]
+exec env EXTRACT_ODB=$::env(ECO_IN) EXTRACT_SPEF=$spef \
+  openroad -no_init -threads $::env(ECO_THREADS) -exit flow/scripts/eco_extract.tcl >@ stdout 2>@ stderr
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+file delete $spef
+
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+proc report_state {when} {
+  utl::info FLW 940 "$::label $when: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns,\
+    hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+report_state "before"
+
+# Each net's pins, with the place and size of their cells: a net whose
+# signature changes loses its wires and is routed again.
+proc net_signatures {} {
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
+        [$inst getOrient] [[$iterm getMTerm] getName]]
+    }
+    dict set found [$net getName] [lsort $terms]
+  }
+  return $found
+}
+
+remove_fillers
+set before [net_signatures]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# clock sinks over the slew limit
+# A few tree nets reach sinks on both sides of an SRAM row, and their routed
+# wires, which climb through the gaps between the SRAMs, are far longer than
+# the tree builder's estimate.  The sinks over the limit take a buffer of
+# their own at their centre, fed from the same net.
+if {"clock" in $steps} {
+  set limit $::env(ECO_CLOCK_SLEW)
+  set over [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] > $limit} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        utl::warn FLW 943 "clock sink [get_full_name $pin] is not in the database"
+        continue
+      }
+      dict lappend over [[$iterm getNet] getName] [list [get_full_name $pin] $iterm]
+    }
+  }
+  set micron [$block getDbUnitsPerMicron]
+  set index 0
+  dict for {name sinks} $over {
+    set pins {}
+    set sx 0.0
+    set sy 0.0
+    foreach sink $sinks {
+      lassign $sink pin iterm
+      lappend pins $pin
+      lassign [$iterm getAvgXY] ok x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set count [llength $pins]
+    set x [expr {$sx / $count / $micron}]
+    set y [expr {$sy / $count / $micron}]
+    insert_buffer -net $name -load_pins $pins -buffer_cell sg13g2_buf_8 \
+      -location [list $x $y] -buffer_name clock_slew_$index -net_name clock_slew_net_$index
+    # the new net is the sinks' net now; insert_buffer numbers the names it is given
+    set net [[lindex $sinks 0 1] getNet]
+    if {[$net getName] eq $name} {
+      utl::error FLW 945 "insert_buffer left the sinks of $name on their net"
+    }
+    $net setSigType CLOCK
+    utl::info FLW 942 "$name: $count sinks over [format %.0f [expr {$limit * 1e3}]] ps\
+      take a buffer at [format {%.0f %.0f} $x $y] um"
+    incr index
+  }
+}
+
+if {"design" in $steps} {
+  # sign-off extracts the slow corner with more resistance and capacitance than
+  # the flow's rules give, so slew and capacitance keep a margin
+  repair_design -verbose -slew_margin 20 -cap_margin 20
+}
+if {"setup" in $steps || "hold" in $steps} {
+  set arguments [list -verbose -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)]
+  if {"setup" in $steps} {
+    lappend arguments -setup
+  }
+  if {"hold" in $steps} {
+    lappend arguments -hold
+  }
+  repair_timing {*}$arguments
+}
+
+
+# new and resized cells to legal sites; every other cell keeps its place
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    lappend locked $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set after [net_signatures]
+set changed 0
+dict for {name terms} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+utl::info FLW 941 "$label: $changed nets to route again"
+global_route -end_incremental
+
+# routing
+# The repair rounds leave the nets that they changed without wires.  In the
+# last round each such net has one pin connected again inside the incremental
+# global route, which takes it up, and the router then routes it.
+if {"route" in $steps} {
+  global_route -start_incremental
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr unrouted
+  }
+  global_route -end_incremental
+  utl::info FLW 944 "$unrouted nets to route"
+
+  set report [file rootname $::env(ECO_OUT)]_drc.rpt
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  source flow/scripts/connect_supplies.tcl
+  check_placement
+}
+
+write_db $::env(ECO_OUT)

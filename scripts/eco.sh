@@ -1,0 +1,41 @@
+#!/bin/bash
+# Rounds of repair on the routed database, one sign-off mode and corner set
+# each (flow/scripts/eco.tcl), and a last round that routes what they changed.
+# Every mode is repaired at one corner at a time: in a session that holds both
+# corners, the generated clocks (mac_div, the scan group clocks) take the slow
+# corner's latency up to their source pins at the fast corner too, and the
+# fast corner then reads hold misses that sign-off does not see.
+#   scripts/eco.sh IN.odb OUT.odb LOG_DIR
+set -euo pipefail
+in=$1
+out=$2
+logs=$3
+threads=${ECO_THREADS:-8}
+mkdir -p "$logs" "$(dirname "$out")"
+work=$(dirname "$out")/eco_rounds
+mkdir -p "$work"
+
+# name  sdc  corners  steps  setup_margin  hold_margin
+rounds=(
+  "1_func_slow flow/sdc/func.sdc slow clock,design,setup,hold 0.2 0.05"
+  "2_func_fast flow/sdc/func.sdc fast hold 0.0 0.05"
+  "3_shift_slow flow/sdc/shift.sdc slow setup,hold 0.2 0.05"
+  "4_shift_fast flow/sdc/shift.sdc fast hold 0.0 0.05"
+  "5_capture_slow flow/sdc/capture.sdc slow setup,hold 0.2 0.05"
+  "6_capture_fast flow/sdc/capture.sdc fast hold 0.0 0.05"
+  "7_route flow/sdc/func.sdc slow route 0.0 0.0"
+)
+current=$in
+for round in "${rounds[@]}"; do
+  read -r name sdc corners steps setup_margin hold_margin <<<"$round"
+  next=$work/$name.odb
+  echo "eco: round $name"
+  ECO_IN=$current ECO_OUT=$next ECO_SDC=$sdc ECO_CORNERS=${corners//,/ } ECO_STEPS=${steps//,/ } \
+    ECO_SETUP_MARGIN=$setup_margin ECO_HOLD_MARGIN=$hold_margin ECO_THREADS=$threads \
+    ECO_LIB_DIR=${ECO_LIB_DIR:?} ECO_CLOCK_SLEW=${ECO_CLOCK_SLEW:-0.18} \
+    openroad -no_init -threads "$threads" -exit -log "$logs/eco_$name.log" flow/scripts/eco.tcl >/dev/null
+  grep -E 'FLW-09(4[0-4])' "$logs/eco_$name.log"
+  test -s "$next"
+  current=$next
+done
+cp "$current" "$out"
