@@ -213,7 +213,7 @@ if {"route" in $steps} {
 
   set report [file rootname $::env(ECO_OUT)]_drc.rpt
   detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
-  if {[check_antennas]} {
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
   }

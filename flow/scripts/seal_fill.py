@@ -68,7 +68,7 @@ for instance in top.each_inst():
         blocks.insert(box)
     elif name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
         ring.insert(box)
-    else:
+    elif not name.startswith("sg13g2_fill_"):
         cells.insert(box)
 blocks.merge()
 ring.merge()
@@ -110,15 +110,18 @@ report = []
 
 # metal fill
 # Metal1 to Metal4 keep off the SRAMs, whose own layout sets their density;
-# Metal5 and the top metals pass over them.
+# Metal5 and the top metals pass over them.  Metal2 and Metal3 take denser
+# tiles, because the routing in the centre band otherwise leaves them under
+# 25% in an 800 um window, and Metal2 under its 35% over the die.  The top
+# metals' tiles are 5 um wide at least.
 for number, spacing, sizes, over_blocks in (
         (8, 0.6, ((3.0, 4.2), (1.0, 1.9)), False),
-        (10, 0.6, ((3.0, 4.2), (1.0, 1.9)), False),
-        (30, 0.6, ((3.0, 4.2), (1.0, 1.9)), False),
+        (10, 0.6, ((3.0, 3.6), (1.0, 1.42)), False),
+        (30, 0.6, ((3.0, 3.6), (1.0, 1.42)), False),
         (50, 0.6, ((3.0, 4.2), (1.0, 1.9)), False),
         (67, 0.6, ((3.0, 4.2), (1.0, 1.9)), True),
-        (126, 3.0, ((6.0, 9.0), (2.0, 5.0)), True),
-        (134, 3.0, ((6.0, 9.0), (2.0, 5.0)), True)):
+        (126, 3.0, ((6.0, 9.0), (5.0, 8.0)), True),
+        (134, 3.0, ((6.0, 9.0), (5.0, 8.0)), True)):
     existing = drawn(number, skip_cells)
     keep = existing.sized(um(spacing)) + ring.sized(um(spacing))
     if not over_blocks:
@@ -127,9 +130,12 @@ for number, spacing, sizes, over_blocks in (
     report.append((number, existing.area() / die_area, added.area() / die_area))
 
 # Activ and GatPoly fill
-# Both are device layers, so they stay off every instance, filler cells and
-# pads included.  They share the free area in a checkerboard of 40 um squares,
-# which keeps the filler rules' 1.1 um between them.
+# Both are device layers, so they stay off every logic cell, macro and pad.
+# The row filler cells hold no device, and half the core is filler, so the
+# fill goes over them too: without it Activ stays under its 35% over the die.
+# Activ and GatPoly share the free area in a checkerboard of 40 um squares,
+# which keeps the filler rules' 1.1 um between them.  The Activ tiles cover
+# two thirds of their squares: half left Activ at 34.5% over the die.
 free = inside - (cells + blocks + ring).sized(um(1.5))
 board = pya.Region()
 step = um(40.0)
@@ -143,7 +149,7 @@ board.merge()
 activ_area = (free & board).sized(um(-0.6))
 poly_area = (free - board).sized(um(-0.6))
 
-added = fill(activ_area, 1, ((4.6, 5.4), (1.4, 2.2)))
+added = fill(activ_area, 1, ((4.6, 5.6), (1.4, 2.2)))
 report.append((1, 0.0, added.area() / die_area))
 poly = layout.create_cell("fill_poly")
 poly.shapes(layer(5, 22)).insert(pya.Box(um(0.5), um(0.55), um(5.5), um(1.95)))
