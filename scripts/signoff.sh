@@ -26,8 +26,9 @@ if [ ! -f "$final" ]; then
 fi
 
 step "signoff" signoff run signoff/gavdos_dfr.toml -j "${NUM_CORES:-8}"
-step "scan chains" env SCAN_ODB=$final make chain_check
-step "shift simulation" env SCAN_ODB=$final make shift_sim
+# the scripts themselves, since the make targets would first bring the flow up to date
+step "scan chains" env SCAN_ODB=$final openroad -no_init -threads 4 -exit scripts/check_chains.tcl
+step "shift simulation" env SCAN_ODB=$final scripts/shift_sim/run.sh
 step "four-state reset simulation" make reset-x
 step "clock insertion and skew" make clock-tree MEASURE_ODB=$final
 step "hold buffers" make hold-buffers MEASURE_ODB=$final

@@ -193,6 +193,14 @@ global_route -end_incremental
 # last round each such net has one pin connected again inside the incremental
 # global route, which takes it up, and the router then routes it.
 if {"route" in $steps} {
+  # The trunk's double-width wires are routed afresh too: rerouted in place by
+  # the router, two of them kept only their pin stubs for extraction.
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
   global_route -start_incremental
   set unrouted 0
   foreach net [$block getNets] {
