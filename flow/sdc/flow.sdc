@@ -67,19 +67,17 @@ set_output_delay {*}$core_arrival -min 0.0 [get_ports irq]
 # them passes a two-flop synchronizer or a Gray-coded pointer, so setup is
 # bounded to one core period for the pointer skew and hold is not checked.
 foreach other {dmd_clk spi_sclk} {
-  set_max_delay 9.0 -ignore_clock_latency -from [get_clocks $other] -to [get_clocks core_clk]
   set_max_delay 9.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $other]
   set_false_path -hold -from [get_clocks $other] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $other]
 }
-# The SPI command words hold from their request toggle until the acknowledge,
-# and the registers take them two core edges after the toggle reaches the
-# first synchronizer stage, so they are bounded to two core periods.  Their
-# paths also carry the hold delay that capture mode needs, where the SPI flops
-# are clocked through their test mux.
-set_max_delay 19.0 -ignore_clock_latency \
-  -from [get_cells {u_core/u_spi_slave/cmd_addr* u_core/u_spi_slave/cmd_read* u_core/u_spi_slave/cmd_wdata*}] \
-  -to [get_clocks core_clk]
+set_max_delay 9.0 -ignore_clock_latency -from [get_clocks dmd_clk] -to [get_clocks core_clk]
+# From spi_sclk only a request toggle crosses, with the command words that it
+# qualifies, and no pointer.  The registers take the words two core edges after
+# the toggle reaches the first synchronizer stage, so two core periods bound
+# them.  The words' paths also carry the hold delay that capture mode needs,
+# where the SPI flops are clocked through their test mux.
+set_max_delay 19.0 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 
 # functional pins in the test modes, for the flow's repair
 # With test_mode free, the demodulator and SPI flops also see core_clk through
