@@ -67,3 +67,21 @@ Runs
      - 0 (router)
      - 719,656 (51.4% with SRAMs)
      - 005_stitched_route
+   * - Run 11, tester-input hold in the flow, repair rounds after routing (trunk nets rerouted in place)
+     - GDS, sign-off stopped before DRC and LVS
+     - -0.305 (func, slow)
+     - -0.447
+     - every hold check passes
+     - 0
+     - opens on two trunk nets
+     - 718,283 (51.4% with SRAMs)
+     - 007_repair_rounds
+   * - Run 11, the same with the trunk nets routed afresh in the last round
+     - GDS, whole sign-off
+     - -0.318 (func, slow)
+     - -0.473
+     - every hold check passes
+     - 0
+     - LVS and front-end DRC fail on fill over the row fillers
+     - 718,283 (51.4% with SRAMs)
+     - 007_repair_rounds

@@ -68,7 +68,7 @@ for instance in top.each_inst():
         blocks.insert(box)
     elif name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
         ring.insert(box)
-    elif not name.startswith("sg13g2_fill_"):
+    else:
         cells.insert(box)
 blocks.merge()
 ring.merge()
@@ -130,18 +130,17 @@ for number, spacing, sizes, over_blocks in (
     report.append((number, existing.area() / die_area, added.area() / die_area))
 
 # Activ and GatPoly fill
-# Both are device layers, so they stay off every logic cell, macro and pad.
-# The row filler cells hold no device, and half the core is filler, so the
-# fill goes over them too: without it Activ stays under its 35% over the die.
-# Activ and GatPoly share the free area in a checkerboard of 40 um squares,
-# which keeps the filler rules' 1.1 um between them.  The Activ tiles cover
-# two thirds of their squares: half left Activ at 34.5% over the die.
+# Both are device layers, so they stay off every instance, row fillers and
+# pads included.  They share the free area in a checkerboard of 40 um squares,
+# which keeps the filler rules' 1.1 um between them.  Activ takes three squares
+# in four and tiles packed to the filler spacing, since it stays near its 35%
+# over the die otherwise.
 free = inside - (cells + blocks + ring).sized(um(1.5))
 board = pya.Region()
 step = um(40.0)
 for column in range((die.width() + step - 1) // step):
     for row in range((die.height() + step - 1) // step):
-        if (column + row) % 2 == 0:
+        if (column + 2 * row) % 4 != 0:
             x = die.left + column * step
             y = die.bottom + row * step
             board.insert(pya.Box(x, y, x + step, y + step))
@@ -149,7 +148,7 @@ board.merge()
 activ_area = (free & board).sized(um(-0.6))
 poly_area = (free - board).sized(um(-0.6))
 
-added = fill(activ_area, 1, ((4.6, 5.6), (1.4, 2.2)))
+added = fill(activ_area, 1, ((4.6, 5.1), (1.4, 2.2)))
 report.append((1, 0.0, added.area() / die_area))
 poly = layout.create_cell("fill_poly")
 poly.shapes(layer(5, 22)).insert(pya.Box(um(0.5), um(0.55), um(5.5), um(1.95)))
