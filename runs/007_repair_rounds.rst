@@ -126,7 +126,9 @@ device. Magic extracts devices from them, shorts the rails through them, and the
 sits closer to the cells' own Activ and poly than the filler rules allow. The fill script
 keeps both layers off every instance again, as on run 10 whose GDS passed LVS and the
 front-end rules, and gives Activ three squares of its checkerboard in four with tiles packed
-to the filler spacing. That GDS has not been through LVS and DRC in this run.
+to the filler spacing. On the run 11 layout refilled this way, a KLayout area count reads
+Activ 36.1%, GatPoly 18.1% and Metal2 39.0% over the die, against the deck's minimums of 35,
+15 and 35%. That GDS has not been through LVS or the DRC deck in this run.
 
 .. list-table:: The project's own measurements on the same database
    :header-rows: 1
