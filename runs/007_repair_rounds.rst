@@ -128,7 +128,8 @@ keeps both layers off every instance again, as on run 10 whose GDS passed LVS an
 front-end rules, and gives Activ three squares of its checkerboard in four with tiles packed
 to the filler spacing. On the run 11 layout refilled this way, a KLayout area count reads
 Activ 36.1%, GatPoly 18.1% and Metal2 39.0% over the die, against the deck's minimums of 35,
-15 and 35%. That GDS has not been through LVS or the DRC deck in this run.
+15 and 35%, and the kit's density deck finds nothing in it (32 minutes). That GDS has not
+been through LVS or the other decks in this run.
 
 .. list-table:: The project's own measurements on the same database
    :header-rows: 1
