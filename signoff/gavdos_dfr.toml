@@ -130,3 +130,8 @@ sdc = ["flow/sdc/capture.sdc"]
 workload = "test=workload"
 from_ns = "full_drain_start_ns"
 to_ns = "full_drain_end_ns"
+
+# the kit's main rules, as a release runs them above 10,000 cells: on the 3.45 mm die the
+# extra rules (extra0, extra4) ran over an hour without an end in the whole run on run 11
+[decks]
+extra_rules = false
