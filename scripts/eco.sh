@@ -15,16 +15,25 @@ mkdir -p "$logs" "$(dirname "$out")"
 work=$(dirname "$out")/eco_rounds
 mkdir -p "$work"
 
+# The first rounds judge the nets that an earlier round changed without their
+# wires, which only the route round gives back; rounds 8 to 10 repair and
+# route again once every net is routed.
 # name  sdc  corners  steps  setup_margin  hold_margin
 rounds=(
-  "1_func_slow flow/sdc/func.sdc slow clock,design,setup,hold 0.2 0.05"
+  "1_func_slow flow/sdc/func.sdc slow skew,clock,design,setup,hold 0.2 0.05"
   "2_func_fast flow/sdc/func.sdc fast hold 0.0 0.05"
   "3_shift_slow flow/sdc/shift.sdc slow setup,hold 0.2 0.05"
   "4_shift_fast flow/sdc/shift.sdc fast hold 0.0 0.05"
   "5_capture_slow flow/sdc/capture.sdc slow setup,hold 0.2 0.05"
   "6_capture_fast flow/sdc/capture.sdc fast hold 0.0 0.05"
   "7_route flow/sdc/func.sdc slow route 0.0 0.0"
+  "8_func_slow flow/sdc/func.sdc slow design,setup,hold 0.1 0.05"
+  "9_func_fast flow/sdc/func.sdc fast hold 0.0 0.05"
+  "10_route flow/sdc/func.sdc slow route 0.0 0.0"
 )
+# registers clocked earlier than their tree gives (eco.tcl, useful skew)
+early_sinks='u_core/u_regs/irq$_DFF_PN0_:1'
+
 current=$in
 for round in "${rounds[@]}"; do
   read -r name sdc corners steps setup_margin hold_margin <<<"$round"
@@ -32,9 +41,9 @@ for round in "${rounds[@]}"; do
   echo "eco: round $name"
   ECO_IN=$current ECO_OUT=$next ECO_SDC=$sdc ECO_CORNERS=${corners//,/ } ECO_STEPS=${steps//,/ } \
     ECO_SETUP_MARGIN=$setup_margin ECO_HOLD_MARGIN=$hold_margin ECO_THREADS=$threads \
-    ECO_LIB_DIR=${ECO_LIB_DIR:?} ECO_CLOCK_SLEW=${ECO_CLOCK_SLEW:-0.18} \
+    ECO_LIB_DIR=${ECO_LIB_DIR:?} ECO_EARLY_SINKS=$early_sinks ECO_CLOCK_SLEW=${ECO_CLOCK_SLEW:-0.18} \
     openroad -no_init -threads "$threads" -exit -log "$logs/eco_$name.log" flow/scripts/eco.tcl >/dev/null
-  grep -E 'FLW-09(4[0-4])' "$logs/eco_$name.log"
+  grep -E 'FLW-09(4[0-8])' "$logs/eco_$name.log"
   test -s "$next"
   current=$next
 done

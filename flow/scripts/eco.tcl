@@ -11,7 +11,8 @@
 # ECO_CORNERS       slow, fast or both: the divided clock mac_div takes the
 #                   slow corner's latency at the fast one when both are loaded,
 #                   so func is repaired one corner at a time
-# ECO_STEPS         any of clock design setup hold, or route
+# ECO_STEPS         any of skew clock design setup hold, or route
+# ECO_EARLY_SINKS   for skew: register:levels pairs
 # ECO_CLOCK_SLEW    the clock-sink slew, in ns at the loaded corner, above
 #                   which sinks take a buffer of their own
 # ECO_SETUP_MARGIN, ECO_HOLD_MARGIN  in ns
@@ -51,10 +52,26 @@ set_thread_count $::env(ECO_THREADS)
 set spef [file join [file dirname $::env(ECO_OUT)] eco_[pid].spef]
 exec env EXTRACT_ODB=$::env(ECO_IN) EXTRACT_SPEF=$spef \
   openroad -no_init -threads $::env(ECO_THREADS) -exit flow/scripts/eco_extract.tcl >@ stdout 2>@ stderr
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+# Sign-off reads the one extraction with the wire capacitance 12% higher at
+# the slow corner and 12% lower at the fast one (its SPEF's C_UNIT of 1.12 and
+# 0.88 PF); each corner here reads it so too.
+set wire_cap [dict create slow 1.12 fast 0.88]
+set stream [open $spef]
+set text [read $stream]
+close $stream
 file delete $spef
+foreach corner $corners {
+  set scaled [file join [file dirname $::env(ECO_OUT)] eco_[pid]_$corner.spef]
+  if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $wire_cap $corner] PF" scaled_text] != 1} {
+    error "the extraction's SPEF has no C_UNIT line of 1 PF"
+  }
+  set stream [open $scaled w]
+  puts -nonewline $stream $scaled_text
+  close $stream
+  read_spef -corner $corner $scaled
+  file delete $scaled
+}
+unset text scaled_text
 
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -92,6 +109,59 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# useful skew at named registers
+# ECO_EARLY_SINKS lists register:levels pairs.  Each register's clock pin
+# moves up the tree by as many levels as the parent nets allow under the
+# kit's fanout limit of 8, so that it is clocked earlier.  The irq register
+# sits at the centre of the die, 1.1 mm from its pad, behind five tree
+# levels: its output budget is missed by 15 ps, and no buffering of its net
+# helps (RSZ-0075).  The scan neighbours' hold in the test modes is repaired
+# by the later rounds.
+if {"skew" in $steps} {
+  foreach entry $::env(ECO_EARLY_SINKS) {
+    lassign [split $entry :] name levels
+    set inst [$block findInst [string map {/ \\/} $name]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 947 "register $name is not in the database"
+    }
+    set sink [$inst findITerm CLK]
+    set from [$sink getNet]
+    set to $from
+    for {set level 0} {$level < $levels} {incr level} {
+      set driver [$to getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set input ""
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set input $iterm
+        }
+      }
+      if {$input eq "" || [[$driver getInst] getMaster] ne [[[$from getFirstOutput] getInst] getMaster]} {
+        break
+      }
+      set parent [$input getNet]
+      set loads 0
+      foreach iterm [$parent getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads >= 8} {
+        break
+      }
+      set to $parent
+    }
+    if {$to eq $from} {
+      utl::error FLW 948 "no parent clock net of [$from getName] can take $name"
+    }
+    $sink disconnect
+    $sink connect $to
+    utl::info FLW 946 "$name: clock pin moved from [$from getName] to [$to getName]"
+  }
+}
 
 # clock sinks over the slew limit
 # A few tree nets reach sinks on both sides of an SRAM row, and their routed
