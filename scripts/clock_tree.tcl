@@ -19,8 +19,9 @@ read_db $database
 
 # parasitics
 # they are loaded after each mode's constraints, because the placement estimate gives a net the
-# clock wire model only once a clock is defined on it
-set spef [file rootname $database].spef
+# clock wire model only once a clock is defined on it. A routed database is extracted as the
+# repair rounds extract it (flow/scripts/eco_extract.tcl: the technology LEF's via resistances),
+# with the wire capacitance 12% higher, as sign-off reads its slow corner
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
@@ -30,19 +31,26 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 proc load_parasitics {} {
-  if {[file exists $::spef]} {
-    read_spef $::spef
-    return "SPEF $::spef"
-  }
   if {$::routed} {
     if {![info exists ::extracted]} {
+      close [file tempfile raw .spef]
+      exec env EXTRACT_ODB=$::database EXTRACT_SPEF=$raw \
+        openroad -no_init -threads 4 -exit flow/scripts/eco_extract.tcl >@ stdout 2>@ stderr
+      set stream [open $raw]
+      set text [read $stream]
+      close $stream
+      file delete $raw
+      if {[regsub -line {^\*C_UNIT 1 PF$} $text {*C_UNIT 1.12 PF} text] != 1} {
+        puts "clock_tree: FAIL, the extraction's SPEF has no C_UNIT line of 1 PF"
+        exit 1
+      }
       close [file tempfile ::extracted .spef]
-      define_process_corner -ext_model_index 0 X
-      extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-      write_spef $::extracted
+      set stream [open $::extracted w]
+      puts -nonewline $stream $text
+      close $stream
     }
     read_spef $::extracted
-    return "extracted from the routed wires"
+    return "extracted from the routed wires, slow-corner capacitance"
   }
   source $::platform/setRC.tcl
   estimate_parasitics -placement
@@ -129,6 +137,9 @@ foreach {sdc judged} $analyses {
   }
 }
 
+if {[info exists ::extracted]} {
+  file delete $::extracted
+}
 foreach failure $failures {
   puts "clock_tree: FAIL, $failure"
 }
