@@ -155,7 +155,8 @@ if {"skew" in $steps} {
       set to $parent
     }
     if {$to eq $from} {
-      utl::error FLW 948 "no parent clock net of [$from getName] can take $name"
+      utl::warn FLW 948 "no parent clock net of [$from getName] can take $name; its clock pin stays"
+      continue
     }
     $sink disconnect
     $sink connect $to
