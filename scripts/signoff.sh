@@ -25,7 +25,13 @@ if [ ! -f "$final" ]; then
     exit 1
 fi
 
-step "signoff" signoff run signoff/gavdos_dfr.toml -j "${NUM_CORES:-8}"
+# the run records its figures in runs/signoff.csv when asked (SIGNOFF_RECORD=1) or when
+# there is no record yet; otherwise the record check compares against the committed one
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ] || [ ! -f runs/signoff.csv ]; then
+    record=(--record)
+fi
+step "signoff" signoff run signoff/gavdos_dfr.toml -j "${NUM_CORES:-8}" "${record[@]}"
 # the scripts themselves, since the make targets would first bring the flow up to date
 step "scan chains" env SCAN_ODB=$final openroad -no_init -threads 4 -exit scripts/check_chains.tcl
 step "shift simulation" env SCAN_ODB=$final scripts/shift_sim/run.sh
