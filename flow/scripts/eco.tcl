@@ -11,7 +11,7 @@
 # ECO_CORNERS       slow, fast or both: the divided clock mac_div takes the
 #                   slow corner's latency at the fast one when both are loaded,
 #                   so func is repaired one corner at a time
-# ECO_STEPS         any of skew clock design setup hold, or route
+# ECO_STEPS         any of skew reset clock design electrical setup hold, or route
 # ECO_EARLY_SINKS   for skew: register:levels pairs
 # ECO_CLOCK_SLEW    the clock-sink slew, in ns at the loaded corner, above
 #                   which sinks take a buffer of their own
@@ -164,6 +164,85 @@ if {"skew" in $steps} {
   }
 }
 
+# late reset release
+# The core reset synchronizer sits on the ungated root, clocked at the
+# sinks' median insertion as the tree builder estimated it.  Routed, the
+# group trees reach their last sinks up to 1.3 ns after it, and removal at
+# the fast corner failed on some 300 RESET_B pins; hold repair padded the
+# reset tree with delay cells, which then broke recovery from the rst_n pin
+# in the test modes, where the bypass takes rst_n through the same tree.
+# The synchronizer's last stage is therefore clocked late, through buffers on
+# its own clock pin, at the 90th percentile of the core sinks' insertion at
+# this corner, and the delay cells that hold repair put on the reset tree
+# are taken out; the fast round then checks removal again.
+if {"reset" in $steps} {
+  set stage [get_pins u_core/u_clock_reset/u_reset_core/stage2*/CLK]
+  if {[llength $stage] != 1} {
+    utl::error FLW 949 "no single clock pin on the core reset synchronizer's last stage"
+  }
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[lsearch -exact [lmap c $clocks {get_name $c}] core_clk] >= 0} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set target [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
+  set sink [sta::sta_to_db_pin $stage]
+  set feed [$sink getNet]
+  lassign [$sink getAvgXY] ok x y
+  set index 0
+  set start [get_property $stage arrival_max_rise]
+  while {[get_property $stage arrival_max_rise] < $target - 0.1 && $index < 12} {
+    set deficit [expr {$target - [get_property $stage arrival_max_rise]}]
+    set master [expr {$deficit > 0.8 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] reset_clock_delay_$index]
+    $cell setLocation [expr {int($x)}] [expr {int($y)}]
+    $cell setPlacementStatus PLACED
+    set net [odb::dbNet_create $block reset_clock_delay_net_$index]
+    $net setSigType CLOCK
+    $sink disconnect
+    [$cell findITerm A] connect $feed
+    [$cell findITerm X] connect $net
+    $sink connect $net
+    set feed $net
+    incr index
+  }
+  utl::info FLW 950 "core reset release clocked at [format %.3f [get_property $stage arrival_max_rise]] ns\
+    (was [format %.3f $start]) against the 90th percentile of core_clk sinks, [format %.3f $target] ns,\
+    through $index cells"
+
+  # delay cells of hold repair on the reset tree: the buffers below the bypass mux
+  set padding {}
+  set nets [list [[sta::sta_to_db_pin [get_pins u_core/u_clock_reset/u_reset_core/u_cell/X]] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+        continue
+      }
+      if {[string match hold* [$inst getName]]} {
+        lappend padding [$inst getName]
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  if {[llength $padding] > 0} {
+    remove_buffers {*}$padding
+  }
+  utl::info FLW 951 "[llength $padding] hold cells taken off the reset tree"
+}
+
 # clock sinks over the slew limit
 # A few tree nets reach sinks on both sides of an SRAM row, and their routed
 # wires, which climb through the gaps between the SRAMs, are far longer than
@@ -217,6 +296,63 @@ if {"design" in $steps} {
   # the flow's rules give, so slew and capacitance keep a margin
   repair_design -verbose -slew_margin 20 -cap_margin 20
 }
+# long nets over the slew or capacitance limit
+# repair_design sizes and buffers by its own wire estimate, which an ECO
+# session lacks (EST-0027), so it leaves the long routed nets that climb
+# through the SRAM row gaps: a NAND3 of the smallest size with 400 um of wire
+# and four antenna diodes read 3.8 ns of slew.  Each net whose cell loads see
+# more than ECO_SLEW_LIMIT ns, or whose SRAM loads more than
+# ECO_MACRO_SLEW_LIMIT ns, takes a strong buffer at its driver for all its
+# loads.
+if {"electrical" in $steps} {
+  set slew_limit $::env(ECO_SLEW_LIMIT)
+  set macro_slew_limit $::env(ECO_MACRO_SLEW_LIMIT)
+  set micron [$block getDbUnitsPerMicron]
+  set over {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isPad] || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set worst 0.0
+    set excess 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set limit [expr {[[$inst getMaster] isBlock] ? $macro_slew_limit : $slew_limit}]
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {$slew > $worst} {
+          set worst $slew
+        }
+        if {$slew - $limit > $excess} {
+          set excess [expr {$slew - $limit}]
+        }
+      }
+    }
+    if {$excess > 0.0} {
+      lappend over [list $net $driver $worst]
+    }
+  }
+  set buffered 0
+  foreach entry $over {
+    lassign $entry net driver worst
+    lassign [$driver getAvgXY] ok x y
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 \
+      -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+      -buffer_name electrical_$buffered -net_name electrical_net_$buffered
+    utl::info FLW 952 "[$net getName]: loads at [format %.2f $worst] ns of slew take a buffer at the driver"
+    incr buffered
+  }
+  utl::info FLW 953 "$buffered long nets buffered at their drivers"
+}
+
 if {"setup" in $steps || "hold" in $steps} {
   set arguments [list -verbose -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)]
   if {"setup" in $steps} {
