@@ -85,3 +85,30 @@ Runs
      - LVS and front-end DRC fail on fill over the row fillers
      - 718,283 (51.4% with SRAMs)
      - 007_repair_rounds
+   * - Run 11 refilled with the fill off every cell
+     - LVS and DRC only
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - LVS and DRC (main rules) pass
+     - 718,283 (51.4% with SRAMs)
+     - 008_clean_checkout
+   * - Run 12, ``make signoff`` from a clean checkout, repair rounds 1 to 10
+     - GDS, whole sign-off (OPEN)
+     - -1.536 (recovery, test modes, slow); -0.592 (func setup)
+     - n/a
+     - every hold check passes
+     - 0
+     - LVS and DRC pass
+     - 726,861 (51.5% with SRAMs)
+     - 008_clean_checkout
+   * - Run 12b, run 12 with repair rounds 11 to 17
+     - GDS, whole sign-off (OPEN)
+     - -1.638 (recovery from rst_n, test modes, slow); setup met
+     - n/a
+     - every hold check passes
+     - 0
+     - LVS and DRC pass
+     - 730,229 (51.6% with SRAMs)
+     - 008_clean_checkout
