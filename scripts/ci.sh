@@ -21,8 +21,8 @@ step() {
     fi
 }
 
-step "sign-off: lock, design, bench, goals, mutants, coverage" \
-    signoff run $config --only lock,design,bench,goals,mutants,coverage --out build/signoff/ci -j "${NUM_CORES:-8}"
+step "sign-off: lock, design, bench, mutants, coverage" \
+    signoff run $config --only lock,design,bench,mutants,coverage --out build/signoff/ci -j "${NUM_CORES:-8}"
 step "flow through placement, scan stitched" make place
 step "flow checks: constraints, macros, supplies" make flow_check
 step "sign-off early on the placed database" \

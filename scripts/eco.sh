@@ -21,12 +21,12 @@ mkdir -p "$work"
 # once more on the routed result: the hold cells of the fast rounds, laid
 # where the routed clock tree spreads its sinks by over a nanosecond, had cost
 # func and test-mode setup (-0.59 and -1.54 ns on run 12 after round 10).
-# Round 11 also clocks the core reset release late and buffers long nets
-# over the slew limits (eco.tcl, steps reset and electrical).
+# Round 11 also buffers long nets over the slew limits (eco.tcl, step
+# electrical).
 # ECO_FROM=N starts at round N, with IN the database that round N-1 wrote.
 # name  sdc  corners  steps  setup_margin  hold_margin
 rounds=(
-  "1_func_slow flow/sdc/func.sdc slow skew,clock,design,setup,hold 0.2 0.05"
+  "1_func_slow flow/sdc/func.sdc slow clock,design,setup,hold 0.2 0.05"
   "2_func_fast flow/sdc/func.sdc fast hold 0.0 0.05"
   "3_shift_slow flow/sdc/shift.sdc slow setup,hold 0.2 0.05"
   "4_shift_fast flow/sdc/shift.sdc fast hold 0.0 0.05"
@@ -36,7 +36,7 @@ rounds=(
   "8_func_slow flow/sdc/func.sdc slow design,setup,hold 0.1 0.05"
   "9_func_fast flow/sdc/func.sdc fast hold 0.0 0.05"
   "10_route flow/sdc/func.sdc slow route 0.0 0.0"
-  "11_func_slow flow/sdc/func.sdc slow skew,reset,design,electrical,setup,hold 0.1 0.05"
+  "11_func_slow flow/sdc/func.sdc slow design,electrical,setup,hold 0.1 0.05"
   "12_func_fast flow/sdc/func.sdc fast hold 0.0 0.05"
   "13_shift_slow flow/sdc/shift.sdc slow setup,hold 0.1 0.05"
   "14_shift_fast flow/sdc/shift.sdc fast hold 0.0 0.05"
@@ -44,8 +44,6 @@ rounds=(
   "16_capture_fast flow/sdc/capture.sdc fast hold 0.0 0.05"
   "17_route flow/sdc/func.sdc slow route 0.0 0.0"
 )
-# registers clocked earlier than their tree gives (eco.tcl, useful skew)
-early_sinks='u_core/u_regs/irq$_DFF_PN0_:1'
 
 current=$in
 from=${ECO_FROM:-1}
@@ -58,7 +56,7 @@ for round in "${rounds[@]}"; do
   echo "eco: round $name"
   ECO_IN=$current ECO_OUT=$next ECO_SDC=$sdc ECO_CORNERS=${corners//,/ } ECO_STEPS=${steps//,/ } \
     ECO_SETUP_MARGIN=$setup_margin ECO_HOLD_MARGIN=$hold_margin ECO_THREADS=$threads \
-    ECO_LIB_DIR=${ECO_LIB_DIR:?} ECO_EARLY_SINKS=$early_sinks ECO_SLEW_LIMIT=${ECO_SLEW_LIMIT:-1.8} ECO_MACRO_SLEW_LIMIT=${ECO_MACRO_SLEW_LIMIT:-0.45} ECO_CLOCK_SLEW=${ECO_CLOCK_SLEW:-0.18} \
+    ECO_LIB_DIR=${ECO_LIB_DIR:?} ECO_SLEW_LIMIT=${ECO_SLEW_LIMIT:-1.8} ECO_MACRO_SLEW_LIMIT=${ECO_MACRO_SLEW_LIMIT:-0.45} ECO_CLOCK_SLEW=${ECO_CLOCK_SLEW:-0.18} \
     openroad -no_init -threads "$threads" -exit -log "$logs/eco_$name.log" flow/scripts/eco.tcl >/dev/null
   grep -E 'FLW-09(4[0-9]|5[0-3])' "$logs/eco_$name.log"
   test -s "$next"

@@ -8,8 +8,8 @@ ir_drop_pct = 1.6
 [power]
 corner = "slow_1p08V_125C"
 
+# signal wires stay on Metal1 to Metal5 (goal below); the ports sit on the bond pads
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -88,3 +88,14 @@ modes = ["func"]
 [[goal]]
 figure = "bench_drain_words_per_kcycle"
 min = 500
+
+[[goal]]
+figure = "signal_wire_above_metal5_um"
+value = "wire_length_TopMetal1_um + wire_length_TopMetal2_um"
+max = 0
+
+# outline at 52% utilization: 0.730 mm2 of cells and 3.167 mm2 of SRAM over the core,
+# plus the 350 um pad ring on each side
+[[goal]]
+figure = "die_area_um2"
+max = 11830000

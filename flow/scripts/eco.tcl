@@ -11,8 +11,7 @@
 # ECO_CORNERS       slow, fast or both: the divided clock mac_div takes the
 #                   slow corner's latency at the fast one when both are loaded,
 #                   so func is repaired one corner at a time
-# ECO_STEPS         any of skew reset clock design electrical setup hold, or route
-# ECO_EARLY_SINKS   for skew: register:levels pairs
+# ECO_STEPS         any of clock design electrical setup hold, or route
 # ECO_CLOCK_SLEW    the clock-sink slew, in ns at the loaded corner, above
 #                   which sinks take a buffer of their own
 # ECO_SETUP_MARGIN, ECO_HOLD_MARGIN  in ns
@@ -109,139 +108,6 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-
-# useful skew at named registers
-# ECO_EARLY_SINKS lists register:levels pairs.  Each register's clock pin
-# moves up the tree by as many levels as the parent nets allow under the
-# kit's fanout limit of 8, so that it is clocked earlier.  The irq register
-# sits at the centre of the die, 1.1 mm from its pad, behind five tree
-# levels: its output budget is missed by 15 ps, and no buffering of its net
-# helps (RSZ-0075).  The scan neighbours' hold in the test modes is repaired
-# by the later rounds.
-if {"skew" in $steps} {
-  foreach entry $::env(ECO_EARLY_SINKS) {
-    lassign [split $entry :] name levels
-    set inst [$block findInst [string map {/ \\/} $name]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 947 "register $name is not in the database"
-    }
-    set sink [$inst findITerm CLK]
-    set from [$sink getNet]
-    set to $from
-    for {set level 0} {$level < $levels} {incr level} {
-      set driver [$to getFirstOutput]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set input ""
-      foreach iterm [[$driver getInst] getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          set input $iterm
-        }
-      }
-      if {$input eq "" || [[$driver getInst] getMaster] ne [[[$from getFirstOutput] getInst] getMaster]} {
-        break
-      }
-      set parent [$input getNet]
-      set loads 0
-      foreach iterm [$parent getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        }
-      }
-      if {$loads >= 8} {
-        break
-      }
-      set to $parent
-    }
-    if {$to eq $from} {
-      utl::warn FLW 948 "no parent clock net of [$from getName] can take $name; its clock pin stays"
-      continue
-    }
-    $sink disconnect
-    $sink connect $to
-    utl::info FLW 946 "$name: clock pin moved from [$from getName] to [$to getName]"
-  }
-}
-
-# late reset release
-# The core reset synchronizer sits on the ungated root, clocked at the
-# sinks' median insertion as the tree builder estimated it.  Routed, the
-# group trees reach their last sinks up to 1.3 ns after it, and removal at
-# the fast corner failed on some 300 RESET_B pins; hold repair padded the
-# reset tree with delay cells, which then broke recovery from the rst_n pin
-# in the test modes, where the bypass takes rst_n through the same tree.
-# The synchronizer's last stage is therefore clocked late, through buffers on
-# its own clock pin, at the 90th percentile of the core sinks' insertion at
-# this corner, and the delay cells that hold repair put on the reset tree
-# are taken out; the fast round then checks removal again.
-if {"reset" in $steps} {
-  set stage [get_pins u_core/u_clock_reset/u_reset_core/stage2*/CLK]
-  if {[llength $stage] != 1} {
-    utl::error FLW 949 "no single clock pin on the core reset synchronizer's last stage"
-  }
-  set arrivals {}
-  foreach pin [all_registers -clock_pins] {
-    set clocks [get_property $pin clocks]
-    if {[lsearch -exact [lmap c $clocks {get_name $c}] core_clk] >= 0} {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  set target [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
-  set sink [sta::sta_to_db_pin $stage]
-  set feed [$sink getNet]
-  lassign [$sink getAvgXY] ok x y
-  set index 0
-  set start [get_property $stage arrival_max_rise]
-  while {[get_property $stage arrival_max_rise] < $target - 0.1 && $index < 12} {
-    set deficit [expr {$target - [get_property $stage arrival_max_rise]}]
-    set master [expr {$deficit > 0.8 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] reset_clock_delay_$index]
-    $cell setLocation [expr {int($x)}] [expr {int($y)}]
-    $cell setPlacementStatus PLACED
-    set net [odb::dbNet_create $block reset_clock_delay_net_$index]
-    $net setSigType CLOCK
-    $sink disconnect
-    [$cell findITerm A] connect $feed
-    [$cell findITerm X] connect $net
-    $sink connect $net
-    set feed $net
-    incr index
-  }
-  utl::info FLW 950 "core reset release clocked at [format %.3f [get_property $stage arrival_max_rise]] ns\
-    (was [format %.3f $start]) against the 90th percentile of core_clk sinks, [format %.3f $target] ns,\
-    through $index cells"
-
-  # delay cells of hold repair on the reset tree: the buffers below the bypass mux
-  set padding {}
-  set nets [list [[sta::sta_to_db_pin [get_pins u_core/u_clock_reset/u_reset_core/u_cell/X]] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
-        continue
-      }
-      if {[string match hold* [$inst getName]]} {
-        lappend padding [$inst getName]
-      }
-      set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL"} {
-        lappend nets $output
-      }
-    }
-  }
-  if {[llength $padding] > 0} {
-    remove_buffers {*}$padding
-  }
-  utl::info FLW 951 "[llength $padding] hold cells taken off the reset tree"
-}
 
 # clock sinks over the slew limit
 # A few tree nets reach sinks on both sides of an SRAM row, and their routed

@@ -50,15 +50,13 @@ set_output_delay -clock spi_sclk -max 50.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # reset, interrupt and test pins on core_clk
-# rst_n and test_mode reach every flop through the reset bypass and cross the
-# die, so the board and tester must drive them within 1 ns of the core_clk edge.
 # at the pads these pins are timed against the core_clk pin edge
 set core_arrival [list -clock core_clk]
 set_input_delay {*}$core_arrival -max 1.0 [get_ports {rst_n test_mode}]
 set_input_delay {*}$core_arrival -max 4.0 [get_ports scan_en]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports {rst_n test_mode scan_en}]
-# irq is a level that the host samples on its own clock; 1 ns leaves room for the
-# clock tree's insertion and the pad's 4 ns into the board load
+# irq is a level that the host samples through its own synchronizer, so its
+# budget only keeps the pad's delay into the board load inside one core period
 set_output_delay {*}$core_arrival -max 1.0 [get_ports irq]
 set_output_delay {*}$core_arrival -min 0.0 [get_ports irq]
 
@@ -111,8 +109,14 @@ if {![info exists test_pins_held] || !$test_pins_held} {
 }
 
 # reset synchronizers
-# rst_n clears both stages of each synchronizer at once, and stage2 samples
-# stage1, which is still low at the edge that a release may straddle, so
-# stage2 and the reset it drives leave reset one edge later at most.  Removal
-# at these pins is therefore no timing requirement; recovery keeps its bound.
-set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_core/u_clock_reset/u_reset_*/stage*/RESET_B}]
+# rst_n is asynchronous at the board.  It clears both stages of a synchronizer
+# at once, and stage2 samples stage1, which is still low at an edge that a
+# release may straddle, so the synchronized reset leaves one edge later at
+# most.  The shift-phase and scan-state registers load their reset values as
+# data while test_mode is low.  The pin is therefore bounded to one core
+# period into these registers, with no recovery or removal check at an edge.
+# In the test modes it is a constant (shift.sdc, capture.sdc).
+set reset_stages [get_pins {u_core/u_clock_reset/u_reset_*/stage*/RESET_B
+  u_core/u_clock_reset/phase*/RESET_B u_core/u_clock_reset/scan_state*/RESET_B}]
+set_max_delay 9.0 -ignore_clock_latency -from [get_ports rst_n] -to $reset_stages
+set_false_path -hold -from [get_ports rst_n] -to $reset_stages

@@ -24,7 +24,11 @@ set_input_delay {*}$core_arrival -min 0.0 $tester_inputs
 set_output_delay {*}$core_arrival -max 4.0 [all_outputs]
 set_output_delay {*}$core_arrival -min 0.0 [all_outputs]
 
-# rst_n bypasses the synchronizers and crosses the die
+# rst_n
+# The scan protocol holds rst_n high from before the first shift to after the
+# last unload, and the shift simulation checks it at every core edge, so it is
+# a constant in the test modes.  Its pin budget stays as in func.
+set_case_analysis 1 [get_ports rst_n]
 set_input_delay {*}$core_arrival -max 1.0 [get_ports rst_n]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports rst_n]
 

@@ -41,6 +41,7 @@ def main():
         "FIRST_EDGE": str(protocol["first_cycle_edge_after_reset"]),
         "SAMPLES": "\n".join(samples),
         "SRAM_ENABLES": " |\n            ".join(f"({pin} !== 1'b0)" for pin in sram_pins),
+        "RESET_NET": "dut." + escaped("u_pad_rst_n") + ".p2c",
         "GATE_0": gates[0],
         "GATE_1": gates[1],
         "GATE_2": gates[2],
@@ -111,7 +112,9 @@ module shift_bench;
     integer load_errors [CHAINS];
     integer pulse_errors = 0;
     integer sram_errors = 0;
+    integer reset_errors = 0;
     integer cycle = 0;
+    logic   protocol = 1'b0;
 
     // group pulses
     wire [3:0] group_clock = {@GATE_3@, @GATE_2@, @GATE_1@, @GATE_0@};
@@ -152,6 +155,15 @@ module shift_bench;
             sram_errors++;
             if (sram_errors <= 10)
                 $display("ERROR %0.3f ns: an SRAM enable is not low in test mode", $realtime);
+        end
+    end
+
+    // rst_n is held inactive from before the first shift to after the last unload
+    always @(posedge core_clk) begin
+        if (protocol && (rst_n !== 1'b1 || @RESET_NET@ !== 1'b1)) begin
+            reset_errors++;
+            if (reset_errors <= 10)
+                $display("ERROR %0.3f ns: rst_n is not high inside the scan protocol", $realtime);
         end
     end
 
@@ -226,6 +238,7 @@ module shift_bench;
         rst_n = 1'b1;
         repeat (@FIRST_EDGE@) @(posedge core_clk);
         started = $realtime;
+        protocol = 1'b1;
 
         tester_cycle(IDLE, 1'b1, 8'h00);
 
@@ -247,6 +260,12 @@ module shift_bench;
             for (int c = 0; c < CHAINS; c++)
                 scan_in[c] = flush_bits[c][j];
             tester_cycle(SHIFT, 1'b1, scan_in, j == LONGEST);
+            // a protocol fault on demand, to see the reset check fail
+            if (j == 2 && $test$plusargs("reset_pulse")) begin
+                rst_n = 1'b0;
+                #(PERIOD);
+                rst_n = 1'b1;
+            end
             for (int c = 0; c < CHAINS; c++) begin
                 if (j <= LENGTH[c]) begin
                     compare("flush", c, LENGTH[c] + 1 - j, load_bits[c][LONGEST - LENGTH[c] + j]);
@@ -281,6 +300,7 @@ module shift_bench;
         tester_cycle(IDLE, 1'b0, 8'h00);
         #1;
         check_pulses();
+        protocol = 1'b0;
 
         $display("shift_sim: %0d tester cycles in %0.1f us", cycle, ($realtime - started) / 1000.0);
         $display("shift_sim: reset %0d bits, flush %0d bits, load %0d bits, capture %0d bits, %0d of them masked as unknown",
@@ -288,8 +308,9 @@ module shift_bench;
         for (int c = 0; c < CHAINS; c++)
             if (load_errors[c] > 0)
                 $display("shift_sim: chain %0d holds %0d wrong bits before capture", c, load_errors[c]);
-        $display("shift_sim: %0d bit errors, %0d pulse errors, %0d SRAM enable errors", errors, pulse_errors, sram_errors);
-        if (errors == 0 && pulse_errors == 0 && sram_errors == 0 && flush_checked > 0 && load_checked > 0 && capture_checked > 0)
+        $display("shift_sim: %0d bit errors, %0d pulse errors, %0d SRAM enable errors, %0d reset errors",
+                 errors, pulse_errors, sram_errors, reset_errors);
+        if (errors == 0 && pulse_errors == 0 && sram_errors == 0 && reset_errors == 0 && flush_checked > 0 && load_checked > 0 && capture_checked > 0)
             $display("SHIFT_SIM PASSED");
         else
             $display("SHIFT_SIM FAILED");

@@ -43,7 +43,7 @@ iverilog -g2012 -DFUNCTIONAL -o "$work/shift_bench.vvp" -s shift_bench \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$work/compile.log" 2>&1 || {
   tail -20 "$work/compile.log"; echo "SHIFT_SIM FAILED: compile"; exit 1; }
 compiled=$(date +%s)
-timeout ${SHIFT_TIMEOUT:-3600} vvp -n "$work/shift_bench.vvp" > "$work/shift.log" 2>&1 || true
+timeout ${SHIFT_TIMEOUT:-3600} vvp -n "$work/shift_bench.vvp" ${SHIFT_PLUSARGS:-} > "$work/shift.log" 2>&1 || true
 finished=$(date +%s)
 
 grep -E '^(ERROR|shift_sim)' "$work/shift.log" | head -40

@@ -40,7 +40,7 @@ project's measurements with the commands of `scripts/signoff.sh`.
 | Clock slew and port skew | 150 ps at typical; 2% or 300 ps | slew met; port skew 0.596 ns against 0.5 ns at the late-clocked core reset synchronizer | `signoff` clocks |
 | Slew and capacitance | Liberty limits | met at every corner | `signoff` electrical |
 | Clock insertion / skew | 3.5 ns / 0.6 ns at the slow corner | `core_clk` 4.57 ns and 2.01 ns, `mac_div` 4.85 ns | `make clock-tree` |
-| Drain rate on the MAC bus | 500 words per 1,000 core cycles | 500 over the full-drain window | `signoff` goals, in CI |
+| Drain rate on the MAC bus | 500 words per 1,000 core cycles | 500 over the full-drain window | `signoff` goals, whole run |
 | Standard cells | about 31,000 (plan, at `WB_DEPTH` 2) | 27,601 synthesized at `WB_DEPTH` 1 | `signoff` size |
 | Utilization | 52% | 51.6% (the SRAM row width sets the core) | `make utilization` |
 | Hold buffers | under 10% of cell area | 6.69% | `make hold-buffers` |
@@ -72,7 +72,7 @@ misses (runs/008).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI test: sign-off on lock, design, bench, goals, mutants and coverage, the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan and chain checks, and the four-state reset simulation |
+| `make ci` | The CI test: sign-off on lock, design, bench, mutants and coverage, the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan and chain checks, and the four-state reset simulation |
 | `make bench`, `make coverage` | The bench on the RTL through `signoff`, with coverage |
 | `make place` | Synthesis to detailed placement under `build/orfs` |
 | `make route` | Clock tree, global and detailed routing |
