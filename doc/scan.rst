@@ -1,32 +1,37 @@
-=====================
-Gavdos-DFR scan test
-=====================
+================================
+Gavdos-DFR scan specification
+================================
 
-Every flip-flop of Gavdos-DFR is a scan flop (``sg13g2_sdfrbpq_1``) except the two-bit shift
-phase counter, the scan-enable state register and the first stages of the synchronizers
-(``stage1``). The scan flops form eight chains, two in each of the four scan groups. A group is
-the set of flops clocked by one group clock gate (``u_core/u_clock_reset/u_gate_<g>/u_cell``),
-directly or through one of the test clock muxes. The flops are swapped for scan flops after the
-floorplan, and the chains are stitched by placement after global placement, before the flow
-repairs the design, so that the scan-enable and chain nets are buffered like any other net.
+Gavdos-DFR has full scan with mux-D scan flops (``sg13g2_sdfrbpq_1``, sized up to
+``sg13g2_sdfrbpq_2`` where repair needs it). Every flip-flop is a scan flop except the
+two-bit phase counter, the scan-state register and the first stages of the synchronizers
+(``stage1``), which makes 21 flops in the final database of run 12b. The scan flops form eight
+chains, two in each of the four scan groups, and a group is the set of flops clocked by one
+group clock gate (``u_core/u_clock_reset/u_gate_<g>/u_cell``), directly or through one of the
+test clock muxes. The flops are swapped for scan flops after the floorplan, and the chains are
+stitched by placement after global placement. Repair runs after the stitch, so the
+scan-enable and chain nets are buffered like any other net.
 
 
 Groups
 ======
 
-A flop belongs to the group whose gate it reaches when its clock pin is followed back through
-buffers and the test clock muxes. Channel g and its MISR are in group g, the ``dmd_clk`` and
+A flop belongs to the group whose gate it reaches when its clock pin is traced back through
+buffers and test clock muxes. Channel g and its MISR are in group g, the ``dmd_clk`` and
 ``spi_sclk`` flops are in group 0, and the ``mac_div`` flops and the divider register are in
-group 3. The shared ``core_clk`` logic starts in the groups of the Gavdos-DFR specification
-(input side, SPI and registers in group 0, BIST controller in group 1, drain arbiter and output
-FIFO in group 2). The stitch then moves shared flops out of each group that holds more than a
-quarter into the groups that hold less, until every group holds a quarter. A moved flop has its
-clock pin reconnected to the gated clock net of its new group. All four gates are open in
-functional mode and pulse together in capture, so the move changes no function. The flops that
-move are those closest to the receiving group's centre relative to their own, which keeps each
-tree compact. Channel logic, the test-mux subtrees and ``u_clock_reset`` never move.
+group 3. The shared ``core_clk`` logic starts in the groups given by the Gavdos-DFR
+specification (input side, SPI and registers in group 0, BIST controller in group 1, drain
+arbiter and output FIFO in group 2).
 
-A group holds up to four subtrees with different clock insertion:
+The stitch then moves shared flops from each group that holds more than a quarter of the scan
+flops to the groups that hold less, until every group holds a quarter. A moved flop has its
+clock pin reconnected to the gated clock net of its new group. All four gates are open in
+functional mode and pulse together in capture, so the move changes no function. The flops
+moved are those nearest to the centre of the receiving group relative to their own, which
+keeps each tree compact. Channel logic, the test-mux subtrees and ``u_clock_reset`` are not
+moved.
+
+A group holds up to four subtrees with different clock insertion.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +42,7 @@ A group holds up to four subtrees with different clock insertion:
      - Clock in test modes
    * - ``core``
      - any
-     - The group's gated clock directly
+     - The gated clock of the group
    * - ``dmd``
      - 0
      - ``u_mux_dmd``, which selects the group 0 clock in place of ``dmd_clk``
@@ -56,100 +61,39 @@ Chains
 ======
 
 Chain c belongs to group c / 2 (integer division), enters at ``dmd_data[c]`` and leaves at
-``mac_data[c]``. A chain never passes from one group into another. Each subtree's flops are
-kept together, and the test-mux subtrees come first, because their logic sits at the input
-side. The group's ``core`` flops are split at their median x position between its two chains,
-and each part is ordered by a nearest-neighbour walk that ends at the chain's output pad. The
-two chains of a group differ in length by one flop at most.
+``mac_data[c]``. A chain never passes from one group into another. The flops of a subtree are
+kept together, and the test-mux subtrees come first because their logic sits at the input
+side. The ``core`` flops of a group are split at their median x position between its two
+chains, and each part is ordered by a nearest-neighbour walk that ends at the output pad of
+the chain. The two chains of a group differ in length by one flop at most. The
+specification's limits are a quarter of the scan flops within 2% in every group, and at most
+5% between the longest and the shortest chain.
 
-Where a chain passes from one subtree to another, the data passes a lockup latch
-(``sg13g2_dllrq_1``, instance ``u_scan_lockup_<chain>_<position>``). Its ``GATE_N`` is on the
-clock net of the last flop of the source subtree, so it is open while that clock is low and
-holds the shifted bit through the high phase. Its ``RESET_B`` is tied high by its own
-``sg13g2_tiehi`` (``u_scan_lockup_tie_<chain>_<position>``). The receiving flop therefore
-samples the old bit however late the source clock arrives.
+Where a chain passes from one subtree to another, the data goes through a lockup latch
+(``sg13g2_dllrq_1``, instance ``u_scan_lockup_<chain>_<position>``, where position is that of
+the flop in front of it). Its ``GATE_N`` is on the clock tree of the last flop of the source
+subtree, so it is open while that clock is low and holds the shifted bit through the high
+phase. Its ``RESET_B`` is tied high by its own ``sg13g2_tiehi``
+(``u_scan_lockup_tie_<chain>_<position>``). The receiving flop therefore samples the old bit
+however late the source clock arrives.
 
 Each scan output passes a mux in front of its output pad (``u_scan_out_<c>``,
-``sg13g2_mux2_1``). Its ``A0`` carries the functional ``mac_data[c]``, ``A1`` the last flop of
-chain c, and ``S`` is ``test_mode``. The scan inputs are the ``p2c`` nets of the
-``dmd_data[7:0]`` input pads, which also feed the DDR capture registers. The ``SCE`` pin of
-every scan flop is driven from the registered shift state of ``dfr_clock_reset`` through its
-buffer ``u_core/u_clock_reset/u_scan_enable/u_cell`` and the tree that repair builds, not from
-the ``scan_en`` pad.
+``sg13g2_mux2_1``). ``A0`` carries the functional ``mac_data[c]``, ``A1`` the last flop of chain
+c, and ``S`` is ``test_mode``. The scan inputs are the ``p2c`` nets of the ``dmd_data[7:0]``
+input pads, which also feed the DDR capture registers. The ``SCE`` pin of every scan flop is
+driven from the registered shift state of ``dfr_clock_reset`` through the buffer
+``u_core/u_clock_reset/u_scan_enable/u_cell`` and the tree that repair builds behind it.
+``SCE`` does not follow the ``scan_en`` pin, because the pin is sampled at edge 4 of the tester
+cycle (see Protocol), which is also the last shift of group 3 in a load. Driven from the pin,
+group 3 would capture in place of that shift.
 
-In the current netlist the chains are as follows.
+.. include:: scan_chains.rst
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 10 16 16 10 12 26
-
-   * - Chain
-     - Group
-     - Scan in
-     - Scan out
-     - Flops
-     - Latches
-     - Subtrees in order
-   * - 0
-     - 0
-     - ``dmd_data[0]``
-     - ``mac_data[0]``
-     - 731
-     - 2
-     - dmd, dmd_fall, core
-   * - 1
-     - 0
-     - ``dmd_data[1]``
-     - ``mac_data[1]``
-     - 730
-     - 1
-     - spi, core
-   * - 2
-     - 1
-     - ``dmd_data[2]``
-     - ``mac_data[2]``
-     - 731
-     - 0
-     - core
-   * - 3
-     - 1
-     - ``dmd_data[3]``
-     - ``mac_data[3]``
-     - 730
-     - 0
-     - core
-   * - 4
-     - 2
-     - ``dmd_data[4]``
-     - ``mac_data[4]``
-     - 731
-     - 0
-     - core
-   * - 5
-     - 2
-     - ``dmd_data[5]``
-     - ``mac_data[5]``
-     - 730
-     - 0
-     - core
-   * - 6
-     - 3
-     - ``dmd_data[6]``
-     - ``mac_data[6]``
-     - 730
-     - 1
-     - mac, core
-   * - 7
-     - 3
-     - ``dmd_data[7]``
-     - ``mac_data[7]``
-     - 730
-     - 0
-     - core
-
-The 5,843 scan flops give 1,461, 1,461, 1,461 and 1,460 flops to groups 0 to 3. To pass, every
-group must hold a quarter of the scan flops within 2%, and the longest chain must be at most 5%
-longer than the shortest.
+The chain list above is written by ``make scan_chains`` from the final database
+(``DOCS_ODB``, by default ``eco/6_final.odb`` under the flow's results). The same target
+writes the full shift order of every chain, one line per flop or latch with its position,
+instance, cell and subtree, to ``build/docs/scan_order.csv``, and the scan description for the
+tester to ``build/docs/gavdos_dfr.scan.json``.
 
 
 Test pins
@@ -164,18 +108,18 @@ Test pins
      - Use
    * - ``test_mode``
      - 1
-     - Selects the group clocks at the test muxes and the chains at the ``mac_data[7:0]``
-       scan-out muxes, bypasses the reset synchronizers, and forces ``A_MEN``, ``A_BIST_EN`` and
-       ``A_BIST_MEN`` low at every SRAM
+     - Selects the group clocks at the test muxes and the chains at the scan-out muxes,
+       bypasses the reset synchronizers, and forces the SRAM enables low
    * - ``scan_en``
      - 1 shift, 0 capture
-     - Sampled by the scan-enable register once per tester cycle, and drives ``SCE``
+     - Sampled by the scan-state register at edge 4 of every tester cycle
+   * - ``rst_n``
+     - 0, then 1
+     - Low before the protocol to reset every scan flop to 0, the phase counter and the
+       scan-state register. Held high from before the first shift to after the last unload.
    * - ``core_clk``
      - free running
      - Tester clock, 9.765625 ns
-   * - ``rst_n``
-     - 1
-     - Resets every scan flop to 0, the phase counter and the scan-enable register when low
    * - ``dmd_data[7:0]``
      - data
      - Scan inputs
@@ -189,25 +133,40 @@ Test pins
      - 1
      - Held
 
+``rst_n`` acts on the scan flops directly in test mode, through the bypass mux of each reset
+synchronizer, and it also resets the phase counter that sets the tester cycle. A pulse during
+the protocol would therefore clear the chains and shift the cycle boundary. The shift and
+capture constraints set ``rst_n`` to a constant 1, so its release is not timed against the
+group clocks in these modes.
+
+In test modes the bank wrappers force three SRAM pins low, so that random shift data neither
+writes the macros nor draws their access current.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - SRAM pin
+     - Test modes
+     - Gate in ``dfr_sram_bank``
+   * - ``A_MEN``
+     - 0
+     - ``men_q && !test_mode``
+   * - ``A_BIST_EN``
+     - 0
+     - ``bist_en_q && !test_mode``
+   * - ``A_BIST_MEN``
+     - 0
+     - ``bist_men_q && !test_mode``
+
 
 Protocol
 ========
 
-A tester cycle is four core periods. It starts at the rising ``core_clk`` edge that sets the
-phase counter to 3, which is the third edge after ``rst_n`` rises with ``test_mode`` high, and
-then every fourth edge. Its four edges are numbered 1 to 4, and edge 4 also starts the next
-cycle. Inputs change between 0 and 4 ns after a ``core_clk`` edge at the pin (2 ns after the
-start of the cycle). Each output is strobed in the core period before the next pulse of the
-group that drives it, at least 4 ns ahead of that pulse at the pin, so scan-out bit
-``mac_data[c]`` is strobed before edge ``c / 2 + 1`` of the next cycle. A value that a group
-launches therefore has four core periods to reach its pad, which ``shift.sdc`` and
-``capture.sdc`` state as a multicycle path from the group clocks to the outputs.
-
-The group clocks reach their flops 3 to 4.5 ns after the ``core_clk`` pin edge at the slow
-corner, later than an input that changes right after that edge. The scan inputs and the
-functional inputs that capture mode samples therefore carry hold delay in front of their
-first flops, which the repair rounds after routing insert against ``shift.sdc`` and
-``capture.sdc``.
+A tester cycle is four core periods (39.0625 ns). The first starts at the rising ``core_clk``
+edge that sets the phase counter to 3, which is the third edge after ``rst_n`` rises with
+``test_mode`` high, and a new cycle starts at every fourth edge after it. The four edges of a
+cycle are numbered 1 to 4, and edge 4 also starts the next cycle.
 
 .. list-table::
    :header-rows: 1
@@ -223,47 +182,109 @@ first flops, which the repair rounds after routing insert against ``shift.sdc`` 
    * - idle, hold
      - None
 
-The scan-enable register samples ``scan_en`` at edge 4 of every cycle and sets the state of
-the next one. A load starts with ``scan_en`` high in cycle k, and shift j then takes place in
-cycle k + j. After N shifts, N being the longest chain, position p (counted from the scan
-input) holds the bit applied in shift N + 1 - p. With ``scan_en`` falling after edge 3 of
-cycle k + N, cycle k + N + 1 is idle, cycle k + N + 2 is the capture, and cycle k + N + 3 is idle
-again. ``scan_en`` may rise in cycle k + N + 3, so that the unload starts in cycle k + N + 4.
-The strobe of cycle k + N + 3 + j shows position L + 1 - j of a chain of length L. Every group
-therefore has a whole tester cycle (39 ns) between its last shift and the capture, and between
-the capture and its first shift.
+Each input changes once a tester cycle, 0 to 4 ns after the ``core_clk`` edge that starts the
+cycle at the pin (2 ns in the shift simulation). A group clock reaches its flops 2.4 to 4.6 ns
+after the ``core_clk`` pin edge at the slow corner (run 12b, ``make clock-tree``), later than
+an input that changes right after that edge. The scan inputs and the functional inputs that
+capture samples therefore carry hold delay in front of their first flops, which the repair
+rounds insert against the shift and capture constraints.
 
-The ``scan_en`` pin is sampled at edge 4, which is also the last shift of group 3 in a load.
-``SCE`` therefore follows the registered shift state, which changes at that edge only after
-group 3 has shifted on its old value. Driven from the pin, group 3 would capture in place of its
-last shift, as the shift simulation showed on chains 6 and 7 before the change.
+A value that a group launches holds until the next pulse of that group, four core periods
+later. The tester strobes ``mac_data[c]`` in the last 4 ns before the pulse of group c / 2
+(edge c / 2 + 1) at the pin, so each strobe of a cycle sees the chain before that cycle's
+shift. The shift and capture constraints time the outputs for this window. The scan
+description gives the strobe of the shift simulation instead (7 ns into the cycle for all
+outputs), which the constraints do not cover and which applies to the zero-delay simulation
+only.
 
-The capture registers behind the SRAMs load ``A_DOUT``, which is undriven in test mode, so
-those registers and the MISRs capture an unknown value and must be masked.
+The scan-state register samples ``scan_en`` at edge 4 of every cycle and sets the state of the
+next cycle. One pattern takes N + 3 tester cycles, N being the longest chain (731 in run 12b).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 14 46
+
+   * - Cycle
+     - ``scan_en`` at edge 4
+     - State
+     - Strobe of ``mac_data[c]``
+   * - k
+     - 1
+     - hold
+     - Not used
+   * - k + j, j = 1 to N
+     - 1, and 0 in cycle k + N
+     - shift j
+     - Position L + 1 - j of the previous pattern
+   * - k + N + 1
+     - ignored
+     - idle
+     - Not used
+   * - k + N + 2
+     - ignored
+     - capture
+     - Not used
+   * - k + N + 3
+     - 1
+     - hold
+     - Not used
+
+Cycle k + N + 3 is cycle k of the next pattern, whose load unloads the captured values. After
+the N shifts of a load, position p of a chain (counted from the scan input) holds the bit
+applied in shift N + 1 - p. In the unload, the strobe of shift j shows position L + 1 - j of a
+chain of length L, and for a chain shorter than N the last N - L strobes show bits of the new
+load. Each group has at least a whole tester cycle (39 ns) between its last shift and the
+capture and between the capture and its first shift. A pattern of run 12b takes 734 tester
+cycles, or 28.7 us.
+
+``A_DOUT`` is not defined in test mode because the macros are disabled. The 768 capture
+registers behind the SRAMs (64 in each of the 12 banks) therefore capture unknown values and
+must be masked in the unload. The other scan flops capture known values.
 
 
 Checks
 ======
 
 ``scripts/check_chains.tcl`` reads a placed or final database (``SCAN_ODB``, by default the
-flow's ``3_place.odb``). It traces every chain from its scan-input pad through ``SCD`` and
-``Q``, buffers and lockup latches to a scan-out mux and its pad, and prints the chain table and
-the group counts. It fails on a chain that crosses groups or leaves on another pad, a change of
-subtree without a lockup latch, a latch not gated by its source clock or not tied, a chain
-ending on a synchronizer's first stage, a scan flop on no chain or with ``SCE`` not from
-``scan_en``, chain lengths more than 5% apart, and a group more than 2% from a quarter.
+flow's ``3_place.odb``). It traces each chain from its scan input pad through ``SCD`` and
+``Q``, buffers and lockup latches to a scan-out mux and its pad, and prints the chain table
+and the group counts. It fails on a chain that crosses groups or leaves on another pad, a
+change of subtree without a lockup latch, a latch that is not gated by the clock tree of its
+source flop or not tied, a chain that ends on a synchronizer's first stage, a scan flop that
+is on no chain or whose ``SCE`` does not come from the scan-enable buffer, chain lengths more
+than 5% apart, and a group more than 2% from a quarter.
 
-``scripts/scan_description.tcl`` runs the same check and then writes the scan description
-(``scan/gavdos_dfr.scan.json`` under the flow's work folder). It holds the test pins, the
-protocol above, and for each chain its pins, group, clock, length, latches and cells in shift
-order.
+``scripts/scan_description.tcl`` runs the same check and writes nothing unless it passes. It
+then writes the scan description (``SCAN_DESCRIPTION``, by default
+``scan/gavdos_dfr.scan.json`` under the flow's work folder) with the test pins, the protocol,
+and for each chain its pins, group, clock, length, latches and cells in shift order. With
+``SCAN_CHAINS`` and ``SCAN_ORDER`` set, as ``make scan_chains`` sets them, it also writes the
+chain list and the full shift order. A broken chain stops it before any of these is written.
 
 ``scripts/shift_sim/run.sh`` writes a netlist from the same database, builds a bench from the
 description and simulates it in Icarus with the kit's cell, pad and SRAM models. The bench
 resets the chip in test mode and loads a random pattern while it unloads and checks the reset
-state, then flushes a second pattern through all eight chains while it checks the first. Before
-the capture it checks that every flop holds the second pattern and records every flop's ``D``,
-and after the capture it unloads and compares. It also checks the group pulses of every cycle
-against the table above and that the SRAM enables stay low. The kit's models have zero delay,
-so the script gives the flop and latch outputs 0.1 ns in a copy of the models. Without that, a
-flop behind a deeper clock branch samples the new value of its neighbour.
+state, then flushes a second pattern through all eight chains while it checks the first.
+Before the capture it checks that every flop holds the second pattern and records every
+flop's ``D``, and after the capture it unloads and compares. It also checks the group pulses
+of every cycle against the table above, that the SRAM enables stay low at every ``core_clk``
+edge while ``rst_n`` is high, and that ``rst_n`` is high at the pin and at its pad output at
+every rising ``core_clk`` edge of the protocol. The kit's models have zero delay, so the
+script gives the flop and latch outputs 0.1 ns in a copy of the models. Without that, a flop
+behind a deeper clock branch would sample the new value of its neighbour.
+
+.. list-table:: Results on the final database of run 12b
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - Result
+   * - Chain check
+     - Passed. 8 chains of 730 and 731 flops, groups within 0.05% of a quarter.
+   * - Shift simulation
+     - Passed. 2,198 tester cycles (85.8 us), reset, flush, load and capture of 5,843 bits
+       each with no bit, pulse or SRAM-enable error, 768 capture bits masked as unknown.
+   * - Shift simulation with the ``rst_n`` check
+     - Passed, with the same figures and no reset error. Run 12b itself ran the bench
+       before the ``rst_n`` check was added, so this figure comes from a later run of the
+       bench on the same database.
