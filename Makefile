@@ -9,6 +9,7 @@ all: place
 -include flow/Makefile.inc
 include scripts/measure.mk
 include scripts/docs.mk
+include scripts/reports.mk
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(NUM_CORES)
