@@ -648,25 +648,28 @@ standard cells and SRAMs over the core area.
      - 12 × 784.48 um × 336.46 um
      - 3.17 mm²
    * - Standard-cell area
-     - about 6,000 scan flops and 25,000 other cells
-     - 0.76 mm² (estimate)
+     - routed cells of run 12b, fill and pads aside
+     - 0.730 mm²
    * - Core area
-     - (3.17 + 0.76) mm² / 0.52
-     - 7.55 mm²
+     - (3.167 + 0.730) mm² / 0.52
+     - 7.49 mm²
    * - Core side
-     - sqrt(7.55 mm²)
-     - 2.75 mm
+     - sqrt(7.49 mm²), rounded to 2,736 um
+     - 2.736 mm
    * - Row of three SRAMs
-     - 3 × 784.48 + 2 × 60 + 2 × 120 um
-     - 2.72 mm, so the core must not be narrower
+     - 3 × 784.48 um + 2 gaps + 2 end margins of 100 um
+     - gaps of 91.3 um at a core of 2.736 mm
    * - Centre band
-     - 2.75 mm - 4 × 336.46 um - 2 × 220 um
-     - about 0.96 mm
+     - 2.736 mm - 4 × 336.46 um - 2 × 220 um
+     - 0.950 mm
    * - Die side
-     - 2.75 mm + 2 × (0.07 core to pad + 0.18 pad + 0.10 seal ring and edge) mm
-     - about 3.45 mm (estimate)
+     - 2.736 mm + 2 × (0.03 core to pad + 0.18 pad + 0.14 bond pad and seal ring) mm
+     - 3.436 mm
+   * - Die area
+     - 3.436 mm × 3.436 mm
+     - 11.81 mm², within the specification's 11.83 mm²
    * - Pad slots per side
-     - (3.45 - 2 × 0.10 - 2 × 0.18) mm at an 85 um pitch
+     - (3.436 - 2 × 0.14 - 2 × 0.18) mm at an 80 um pitch
      - 34, with 32 used on the east side
 
 The SRAMs stand in four rows of three with their pins on the long edge, facing a logic
@@ -702,9 +705,9 @@ The north logic channel (about 220 um) holds channels 0 and 1, and the south one
 placed under its pin edge, and each channel's scheduler and walker under its middle bank.
 The centre band between N2 and S2 holds the input side at its west end, the drain arbiter,
 output FIFO and formatter at its east end, and the clock root, resets and BIST in the
-middle. The SPI logic is placed in the south logic channel. Gaps of at least 60 um between
-the macros of a row and margins of about 120 um at the row ends carry the north-south wiring
-and the clock trunk. Rows narrower than 14 um next to a macro get no cells.
+middle. The SPI logic is placed in the south logic channel. Gaps of 91 um between the macros
+of a row and margins of 100 um at the row ends carry the north-south wiring, the clock trunk
+and the clock branches, and hold no registers. Rows narrower than 14 um next to a macro get no cells.
 
 
 Pads
@@ -741,34 +744,108 @@ pads, and a seal ring and metal and active fill are added to the GDS.
 Clock distribution
 ==================
 
-The ``core_clk`` pad drives a trunk of strong buffers routed with double width and double
-spacing on Metal4 and Metal5. It runs down the west row-end margin to the clock root in the
-middle of the centre band, about 3 mm in all. The four group gates are placed at the root,
-and each group's tree is built from its gate.
+The SRAM rows block Metal1 to Metal4, so a clock net crosses a row only through a gap
+between two SRAMs or round a row end. A tree built by the tree builder from the root over
+the whole core routes its nets round the rows and spreads the ``core_clk`` sinks from 2.56
+to 4.57 ns (run 12b). The distribution below the root is therefore a fixed structure that
+``flow/scripts/clock_distribution.tcl`` builds before the flow's tree step, which then has
+nothing left to build. The script finds the rows, gaps, bands and sinks in the database, so
+a change of floorplan moves the structure with it.
 
-.. list-table:: Insertion budget at the slow corner
+The ``core_clk`` pad drives a trunk of ``sg13g2_buf_16`` repeaters, evenly spaced at 900 um
+at most, 20 um inside the north core edge to the west margin, down the margin and east along
+the centre band to the root at the core centre. The four group gates (``sg13g2_lgcp_1``) and
+a buffer in place of a gate for the registers on the ungated clock (phase counter and scan
+state) stand at the root, each followed by a strong buffer, the group root.
+
+Every clock sink, SRAM clock pins included, lies in one of three bands: the south channel,
+the centre band and the north channel. Soft placement blockages across the four SRAM rows
+keep registers out of the gaps and end margins. The sinks of a group are split by band and
+by the half of the core, west or east of the root, that they lie in. Each part is a feed,
+split again if it holds more than 512 sinks. From its group root, a feed is reached by a
+branch of three ``sg13g2_buf_16`` stages on an L-shaped route, the last stage being the
+feed buffer:
+
+* A channel feed stands in the middle of its channel, above or below the gap of its half in
+  the row between the channel and the centre band, so the branch climbs through that gap.
+  No channel sink lies more than about 0.95 mm along the channel from its feed.
+* A centre feed stands at the centre of its sinks.
+
+Below each feed, a leaf tree of two levels is built by recursive bisection of its sinks
+into clusters of equal size: ``sg13g2_buf_8`` drivers of at most eight sinks (L1), and
+``sg13g2_buf_16`` drivers of at most eight L1 buffers (L2) at their centres. Every sink
+therefore sees the same stages from the pad: pad, trunk, gate, group root, two repeaters,
+feed, L2 and L1. A leaf tree never leaves its band. The bands are balanced by this equal
+stage count and by the drivers, not by delay cells. The trunk, the group roots and the
+branches are routed with a rule of double width and double spacing.
+
+The test clock muxes take the place of a feed. In the test modes their clock input comes
+from a branch of two repeaters from the group root of group 0 (``dmd_clk``, inverted
+``dmd_clk``, ``spi_sclk``) or group 3 (``mac_div``), and the mux output drives a leaf tree of
+the same two levels. In func the ``dmd_clk`` and ``spi_sclk`` pads reach their muxes by
+repeater chains of their own.
+
+The ``mac_div`` divider register is the source of a generated clock. It is clocked from the
+group 3 root, ahead of the branches, beside its test mux, so that its clock to output and
+the mux stand in for the two repeaters of a branch and the ``mac_div`` sinks are balanced
+with the ``core_clk`` sinks. It is clocked early by design, so it is left out of the
+``core_clk`` skew set and judged against its own target, the insertion of its clock pin
+within the branch delay of the other sinks. The forwarded ``mac_clk`` leaves the mux by a
+repeater chain of its own to the east pad.
+
+Tree cells are legalized once and then fixed, so no later placement moves one across a
+row.
+
+.. list-table:: Insertion budget at the slow corner, after routing, with sign-off's extraction
    :header-rows: 1
-   :widths: 50 50
+   :widths: 28 42 15 15
 
-   * - Part
-     - Delay (ns)
+   * - Segment
+     - Stages
+     - Budget (ns)
+     - Run 12b (ns)
    * - Pad
-     - 0.2
+     - Board driver into the ``core_clk`` pad, pad input
+     - 0.45
+     - 0.44
    * - Trunk
-     - 1.0
-   * - Group gate
-     - 0.3
-   * - Group tree
-     - 1.3
+     - Four or five ``sg13g2_buf_16``, about 2.8 mm
+     - 0.85
+     - 0.87 (six stages)
+   * - Gate
+     - ``sg13g2_lgcp_1`` and the group root
+     - 0.45
+     - 0.41
+   * - Band branch
+     - Two repeaters and the feed, up to 1.4 mm
+     - 0.75
+     - (no such stage)
+   * - Leaf tree
+     - L2 and L1, wire to the sinks
+     - 0.65
+     - 1.40 (nine tree levels)
    * - Total
-     - 2.8 of the specification's 3.5, margin 0.7
+     -
+     - 3.15 of the specification's 3.5
+     - 4.57 (latest sink)
 
-These parts are estimates until clock tree synthesis. The ``mac_div`` branch adds the
-divider and a test mux, and its tree must stay under about 0.8 ns. The SRAM clock pins are
-balanced with the flip-flops, and skew is measured over all sinks of a clock, SRAM pins
-included, against the 0.6 ns limit. The SRAM inputs need about 1.05 ns of hold at the slow
-corner (``A_DIN``), which is met with delay cells at the macro. This costs about 900 to
-1,800 cells, 2 to 4% of the cell area (estimate), inside the 10% allowed for hold buffers.
+The run 12b column is read from a slow-corner path to a channel 0 register of that run. A
+``sg13g2_buf_16`` stage takes 0.13 to 0.17 ns there, so the structure's eight buffer stages
+after the pad and gate come to about 2.7 ns (estimate). The skew budget is 0.45 ns of the
+specification's 0.6 ns: 0.15 ns between branches, whose routes range from 0.3 to 1.4 mm
+over the same three stages, 0.2 ns within the leaf trees, whose clusters and SRAM pin loads
+differ, and 0.1 ns for the stand-in buffer at the ungated root and the test muxes. Each
+scan group is held to the same 0.6 ns in shift and capture. The ``dmd_clk`` and
+``spi_sclk`` insertion from their own pads is held to 3.5 ns as well.
+
+The structure is judged at the tree stage with placement estimates (``make clock-tree`` on
+the tree-stage database) and again after global routing, and detailed routing starts only
+when both are inside the budget. The SRAM clock pins are balanced with the flip-flops, and
+skew is measured over all sinks of a clock, SRAM pins included, against the 0.6 ns limit.
+
+The SRAM inputs need about 1.05 ns of hold at the slow corner (``A_DIN``), which is met with
+delay cells at the macro. This costs about 900 to 1,800 cells, 2 to 4% of the cell area
+(estimate), inside the 10% allowed for hold buffers.
 
 
 Power grid and IR drop

@@ -42,12 +42,11 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS = slow fast
 
 # floorplan
-# The die is 3450 um square: 140 um of seal ring and bond pad and 180 um of
-# pad on each side leave 2810 um per pad row, which is 35 slots of 80 um with no
-# room for fillers, so 34 pads a side at most.  The core is 2750 um square for
-# 52% utilization, with 30 um to the pads for the core ring.
-export DIE_AREA = 0 0 3450 3450
-export CORE_AREA = 350 350 3100 3100
+# The core is 2736 um square, 52% utilization with 0.730 mm2 of cells and
+# 3.167 mm2 of SRAM.  With the 350 um of core ring, pad, bond pad and seal
+# ring on each side the die is 3436 um, 11.81 mm2.
+export DIE_AREA = 0 0 3436 3436
+export CORE_AREA = 350 350 3086 3086
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pad_ring.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
@@ -76,14 +75,11 @@ export MAX_ROUTING_LAYER = Metal5
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-# The trunk hook adds -clk_nets for the group gates and test muxes; the root
-# distance and cluster size keep IHP's fanout limit of 8 on the tree.
-export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_trunk.tcl
+# flow/scripts/clock_distribution.tcl builds the whole distribution, trunk to
+# leaves, and leaves the flow's tree builder nothing to do.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_distribution.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_repair.tcl
 export TREE_SDC_FILE = $(FLOW_DIR)/sdc/flow.sdc
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers 300 -apply_ndr none \
-  -root_buf sg13g2_buf_16 -buf_list sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.2

@@ -69,7 +69,7 @@ proc sink_pins {} {
 # shift and capture share one tree and their group clocks differ only in their edges, so both are
 # judged on the capture arrivals. in capture the groups pulse together and form one domain
 set analyses {
-  func    {func {core_clk mac_div}}
+  func    {func {{core_clk mac_div} dmd_clk spi_sclk}}
   capture {shift {core_clk scan_g0 scan_g1 scan_g2 scan_g3}
            capture {core_clk {scan_g0 scan_g1 scan_g2 scan_g3}}}
 }
@@ -119,9 +119,20 @@ foreach {sdc judged} $analyses {
   set sink_names [dict create]
   foreach pin [sink_pins] {
     set arrival [get_property $pin arrival_max_rise]
+    # the mac_div divider is the generated clock's source, clocked ahead of the
+    # other sinks by design, so it is judged on its own below
+    if {[string match u_core/u_clock_reset/mac_div_q* [get_full_name $pin]]} {
+      set divider_latency $arrival
+      continue
+    }
     foreach clock [get_property $pin clocks] {
       set name [get_name $clock]
-      dict lappend latency $name [expr {$arrival - [lindex [$clock waveform] 0]}]
+      set value [expr {$arrival - [lindex [$clock waveform] 0]}]
+      # registers behind the inverted dmd_clk branch take the falling edge, half a period on
+      if {$value > [get_property $clock period] / 2.0} {
+        set value [expr {$value - [get_property $clock period] / 2.0}]
+      }
+      dict lappend latency $name $value
       dict lappend sink_names $name [get_full_name $pin]
     }
   }
@@ -133,6 +144,20 @@ foreach {sdc judged} $analyses {
   foreach {mode domains} $judged {
     foreach domain $domains {
       judge $mode $domain $latency $sink_names
+    }
+  }
+  if {$sdc eq "func"} {
+    if {![info exists divider_latency]} {
+      lappend ::failures "func: no mac_div divider register"
+    } else {
+      set mac_sinks [dict get $latency mac_div]
+      set first [tcl::mathfunc::min {*}$mac_sinks]
+      puts [format "%-8s %-32s %6d %9.3f %9.3f %8s  %s" func "mac_div divider" 1 $divider_latency \
+        $divider_latency - "ahead of the mac_div sinks by [format %.3f [expr {$first - $divider_latency}]] ns"]
+      if {$divider_latency > $::insertion_limit || $divider_latency > $first} {
+        lappend ::failures [format "func: mac_div divider clocked at %.4f ns, not ahead of its sinks (%.4f ns)\
+          and within %.1f ns" $divider_latency $first $::insertion_limit]
+      }
     }
   }
 }

@@ -5,7 +5,7 @@ set micron [$block getDbUnitsPerMicron]
 
 set sram_width [expr {round(784.48 * $micron)}]
 set sram_height [expr {round(336.46 * $micron)}]
-set end_margin [expr {round(120.0 * $micron)}]
+set end_margin [expr {round(100.0 * $micron)}]
 set logic_channel [expr {round(220.0 * $micron)}]
 set gap [expr {([$core dx] - 2 * $end_margin - 3 * $sram_width) / 2}]
 set gap [expr {$gap - $gap % $grid}]
@@ -46,4 +46,14 @@ foreach inst [$block getInsts] {
 }
 if {$placed != 12} {
   utl::error FLW 901 "$placed of 12 SRAMs placed"
+}
+
+# soft blockages across each row
+# Registers stay in the three bands, so that every clock sink lies in a band
+# and the leaf trees never climb a gap.  Repair and tree buffers may still
+# be placed in the gaps and end margins.
+foreach {channel y orient} $rows {
+  set y [expr {$y - $y % $grid}]
+  set blockage [odb::dbBlockage_create $block [$core xMin] $y [$core xMax] [expr {$y + $sram_height}]]
+  $blockage setSoft
 }

@@ -96,6 +96,15 @@ if {![info exists test_pins_held] || !$test_pins_held} {
   set_false_path -from [get_clocks core_clk] -to [get_ports spi_miso]
 }
 
+# reset bypass
+# With test_mode free, rst_n also reaches every register through the bypass
+# muxes of the reset synchronizers.  That path exists only in the test modes,
+# where rst_n is held high (shift.sdc, capture.sdc), so the flow leaves it
+# untimed and puts no delay cells on the pin.
+if {![info exists test_pins_held] || !$test_pins_held} {
+  set_false_path -from [get_ports rst_n] -through [get_pins {u_core/u_clock_reset/u_reset_*/u_cell/A1}]
+}
+
 # scan paths that only the test modes use
 # The chains enter the SPI flops from dmd_data and leave through the scan-out
 # muxes.  spi_sclk is replaced by scan_g0 in the test modes, and test_mode is
