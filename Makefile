@@ -10,6 +10,7 @@ all: place
 include scripts/measure.mk
 include scripts/docs.mk
 include scripts/reports.mk
+include scripts/views.mk
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(NUM_CORES)

@@ -4,7 +4,8 @@ Gavdos-DFR integration notes
 
 Gavdos-DFR is delivered as one flat die, ``gavdos_dfr``, with its pad ring, seal ring and
 fill. The pins, registers and bus timing are given in the Gavdos-DFR interface
-specification. These notes cover what the board and the software must do around them.
+specification. These notes cover what the board and the software must do around them, and
+the views that are handed over for integration.
 
 
 Board
@@ -68,8 +69,356 @@ specification. The scan description for the tester is written from the final dat
 Hand-off views
 ==============
 
-``make signoff`` rebuilds the chip from the committed sources and runs the sign-off command
-and the project's own measurements. The views for integration are written under
-``build/orfs/results/ihp-sg13g2/gavdos_dfr/eco``, the flow variant of the last repair rounds: the GDS (``6_final.gds``), the netlist,
-SPEF, SDC by mode (``flow/sdc/func.sdc``, ``shift.sdc``, ``capture.sdc``) and the scan
-description.
+The views are written from the final database and layout of the flow variant ``eco``, the
+result of the repair rounds on the routed database, with the seal ring and fill that
+``make gds`` adds to the streamed layout. ``make views`` writes them under ``build/views`` and
+reads every one back. None of them is committed.
+
+.. code-block:: sh
+
+   make gds
+   make views
+
+The target runs no flow step. It stops with a message when the final database or the layout
+is missing, when the layout has no seal ring and fill, or when the layout is newer than its seal
+ring and fill. The last case arises because the flow's own ``gds`` step writes the unfilled
+layout over the filled one. Each tool session runs with three threads, so ``make views`` is
+run without ``-j``. From an empty output folder it takes about 6 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Variable
+     - Use
+   * - ``VIEWS_FINAL``
+     - Folder of ``6_final.odb`` and ``6_final.gds``, by default
+       ``build/orfs/results/ihp-sg13g2/gavdos_dfr/eco``
+   * - ``VIEWS_OUT``
+     - Output folder, by default ``build/views``
+   * - ``VIEWS_THREADS``
+     - Threads for each OpenROAD and OpenSTA session, by default 3
+   * - ``VIEWS_SIGNOFF_SPEF``
+     - Sign-off's parasitics folder for ``make views-spef-check``, by default
+       ``build/signoff/gavdos_dfr/parasitics``
+
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - File
+     - Content
+     - Written by
+   * - ``gavdos_dfr.gds``
+     - Layout with seal ring and fill, the file that sign-off reads
+     - Copy of ``6_final.gds``
+   * - ``gavdos_dfr.v``
+     - Netlist without supplies and physical cells
+     - ``write_verilog -remove_cells``
+   * - ``gavdos_dfr.pg.v``
+     - Netlist with supply ports, supply pins and every physical cell
+     - ``write_verilog -include_pwr_gnd``
+   * - ``gavdos_dfr.lef``
+     - Abstract: outline, pins on their bond pads, obstructions
+     - ``write_abstract_lef``
+   * - ``gavdos_dfr_<corner>.spef``
+     - Parasitics at each of the three corners
+     - ``flow/scripts/eco_extract.tcl``
+   * - ``gavdos_dfr_<mode>.sdc``
+     - Constraints of ``func``, ``shift`` and ``capture``
+     - ``write_sdc``
+   * - ``gavdos_dfr_<corner>.lib``
+     - Timing model in ``func`` at each of the three corners
+     - ``write_timing_model``
+   * - ``readback.log``
+     - Summary of the readbacks
+     - ``make views``
+
+The scripts are in ``scripts/views`` and the rules in ``scripts/views.mk``. The output
+folder also holds the tools' logs (``logs``) and the files that the views are made from
+(``work``: the SRAM Liberty copies, the constraints of the timing models and the readback
+wrappers).
+
+
+Corners
+-------
+
+The corners are those of sign-off. The standard cells and the SRAM are read from the ORFS
+platform, and the pads from the kit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 24 22 12
+
+   * - Corner
+     - Standard cells
+     - Pads
+     - SRAM
+     - Wire C
+   * - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_3p0V_125C``
+     - ``slow_1p08V_125C``
+     - 1.12
+   * - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - ``typ_1p2V_3p3V_25C``
+     - ``typ_1p20V_25C``
+     - 1.00
+   * - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_3p6V_m40C``
+     - ``fast_1p32V_m55C``
+     - 0.88
+
+The SRAM views give ``A_DOUT`` a ``max_capacitance`` of 6.4e-14 in a picofarad library. The
+views read a copy with 0.064 pF, as the flow and sign-off do. The SRAM has a typical view of
+its own, so the typical model's SRAM arcs come from characterised data and are no estimate.
+Its fast view is characterised at -55 °C, the kit's only fast view of this macro.
+
+
+Layout
+------
+
+``gavdos_dfr.gds`` is ``6_final.gds`` of ``VIEWS_FINAL``, copied once ``make gds`` has added
+the seal ring and the fill. Both lie flat in the top cell ``gavdos_dfr``: the seal ring on
+EdgeSeal (39/0) and the fill on datatype 22 of the fill layers.
+
+
+Netlists
+--------
+
+``gavdos_dfr.v`` holds every cell with a timing view. The physical cells are removed by their
+LEF class: bond pads (COVER), pad-ring corners and fillers (PAD SPACER), and fillers and
+decaps (CORE SPACER). Antenna diodes and tie cells stay, because the diodes load their nets
+and their pins are in the SPEF.
+
+``gavdos_dfr.pg.v`` adds the supply ports ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` and keeps
+every cell. The kit's standard-cell Liberty has no ``pg_pin`` groups, so OpenSTA reports each
+supply connection of this netlist as an unknown pin (warning 201) and the pad-ring cells and
+bond pads as black boxes (warning 198). Timing is therefore read from ``gavdos_dfr.v``, and
+``gavdos_dfr.pg.v`` serves the tools that need the supplies and the physical cells, such as LVS.
+
+Instance names are flat and hold the hierarchy with ``/``. They are escaped in Verilog and
+match the SPEF and SDC names.
+
+
+Abstract
+--------
+
+``gavdos_dfr.lef`` is a CLASS BLOCK macro of 3450 by 3450 µm. Each signal port has one pin on
+its bond pad, and each supply port has one PORT on each of its bond pads. The pins are the
+70 µm squares of the pads' top layer, TopMetal2, and each of the 75 pin rectangles of run 12b
+coincides with a bond pad. The supply pins carry ``USE POWER`` or ``USE GROUND`` with
+``DIRECTION INPUT``, as the database holds them. The obstructions cover the shapes on Metal1 to
+TopMetal2, written without the tool's bloat options.
+
+
+Parasitics
+----------
+
+The SPEF is extracted by ``flow/scripts/eco_extract.tcl``, the extraction of the repair
+rounds, which matches sign-off's. It sets the cut resistances from the technology LEF
+(20 to 22 ohm, 4 and 2.2 ohm on the top vias) and runs OpenRCX with the platform's rules,
+which are the same file as the kit's. Its output is the typical SPEF (``C_UNIT 1 PF``). The
+slow and fast files are copies in which ``C_UNIT`` is 1.12 and
+0.88 PF, as sign-off scales its one extraction.
+
+Three kinds of driver have no parasitics: the input ports and the output pads' ``pad`` pins,
+whose nets end on the bond pad with no wire, and the outputs of the clock tree's dummy loads
+(``clkload*``), which drive nothing.
+
+``make views-spef-check`` compares each corner's SPEF with sign-off's, net by net, once
+sign-off has run on the same database. It fails if a net is missing in either file or if the
+total capacitance differs by more than 1%.
+
+
+Constraints
+-----------
+
+Each mode's SDC is read in a session of its own on the final database, as sign-off reads it
+after the clock tree: ``::clock_tree_built`` is set, the committed ``func.sdc``, ``shift.sdc`` or
+``capture.sdc`` is sourced from the project's root, and every clock is propagated. The
+result is written with six digits, because four give the core period as 9.7656 ns. The
+written files source neither ``/opt/signoff/sdc.tcl`` nor the project's SDC files. The port budgets
+count from the ``core_clk`` pin edge and have no reference pins, so one file serves every
+corner. The files keep the board model of the committed constraints, ``sg13g2_buf_4`` at
+every input and 10 pF at every output.
+
+
+Timing models
+-------------
+
+The models hold mode ``func``. Each corner's model is written in a session that loads that
+corner's Liberty and SPEF alone. With several corners loaded, the fast model takes the slow
+corner's clock-to-output and hides hold misses at the top. On run 12b, a fast model written
+in a session with the slow corner also loaded gave ``irq`` 5.764 ns at 1 pF, against 2.581 ns
+in a session of its own and 5.879 ns in the slow model.
+
+The models are written from the ``func`` SDC view with two changes. ``set_driving_cell`` is
+left out, because ``write_timing_model`` counts the clock port's driving cell into every arc.
+The forwarded clock ``mac_clk`` and its output delays are also left out, because the tool
+writes arcs from the ``mac_clk`` output to itself, which OpenSTA refuses (warning 1212). The
+MAC bus is launched by ``mac_div``, a clock generated inside the chip, and the tool makes arcs
+only from clocks defined on ports. The models therefore hold no arcs for ``mac_clk``,
+``mac_data``, ``mac_valid`` and ``mac_sop``, and the MAC bus must be timed from the netlist,
+SPEF and SDC views.
+
+Each model holds 78 arc sets: 36 setup and 32 hold arcs at the inputs, the clock-to-output
+arcs of ``irq`` (from ``core_clk``) and ``spi_miso`` (from ``spi_sclk``), and the minimum and
+maximum insertion of the clock ports. ``rst_n`` has setup arcs against the three clocks from
+its bound into the reset synchronizers. Besides their ``dmd_clk`` arcs, ``dmd_data[2]`` to
+``dmd_data[5]`` and ``dmd_data[7]`` have setup and hold arcs against ``core_clk`` and
+``dmd_data[1]`` a setup arc against ``spi_sclk``. These come from the chain heads' ``SCD``
+pins, which ``func`` never samples and bounds by one ``dmd_clk`` period. ``test_mode`` and
+``scan_en`` are held at 0 and have no arcs.
+
+Note the following when the models are used:
+
+- The arcs start at an ideal edge at the pin. At the slow corner, the sign-off driver
+  ``sg13g2_buf_4`` makes the ``irq`` clock-to-output 0.31 ns later in the flat analysis.
+- The clocks must be propagated. With ideal clocks OpenSTA takes the clock ports' insertion
+  out of the arcs again, and ``irq`` reads 3.27 ns in place of 7.54 ns at the slow corner.
+- The arcs carry no derate. A flat analysis of the model constraints at the slow corner gives
+  ``irq`` at 10 pF as 7.920 ns late and 6.837 ns early with the 5% derates, and the model gives
+  7.543 ns (7.920 / 1.05) and 7.204 ns. The integrator's own derates must be applied.
+
+
+Readback
+--------
+
+Every view is read once into the tool an integrator would use, and ``make views`` fails if a
+readback fails, if its tool reports a warning or an error, or if its log lacks the readback's
+own result line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - View
+     - Tool
+     - Read and judged
+   * - Layout
+     - KLayout
+     - Top cell, cells, layers and bounding box. Fails unless ``gavdos_dfr`` is the only top
+       cell and its top cell holds seal ring and fill shapes.
+   * - Abstract
+     - OpenROAD
+     - ``read_lef`` after the platform's technology, pad and bond-pad LEFs, and lists the pins and
+       obstructions. Fails on a pin shape off the bond pad's top layer or outside the outline,
+       a pin without a shape, no power or no ground pin, or no obstruction.
+   * - Netlists
+     - OpenSTA
+     - Each netlist with the corner's Liberty, SPEF and SDC: ``report_checks``,
+       ``report_tns`` and ``report_parasitic_annotation``. ``gavdos_dfr.v`` is read in
+       every mode at every corner, ``gavdos_dfr.pg.v`` in ``func`` at the slow corner. Fails
+       on a loaded net without parasitics other than the three kinds above.
+   * - Timing models
+     - OpenSTA
+     - Each model linked in a wrapper that instantiates ``gavdos_dfr``, with the three
+       clocks propagated and asynchronous, zero input and output delays and 10 pF loads.
+       Fails unless ``irq`` has its clock-to-output arc.
+
+The figures below are a development readback of run 12b's database and layout. The release
+run regenerates the views and their readback. The constraints were those committed after
+run 12b, in which ``rst_n`` is bounded into the reset synchronizers in ``func`` and is a
+constant in ``shift`` and ``capture``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Run 12b
+   * - Layout
+     - Top cell ``gavdos_dfr`` alone, 261 cells, 57 layers, bounding box 0 to 3450 µm in x
+       and y, 24 seal ring shapes, fill on nine layers
+   * - Abstract
+     - 3450 by 3450 µm, 51 pins on TopMetal2: 21 signal inputs, 26 outputs, ``VDD`` and
+       ``VSS`` on 5 pads each, ``IOVDD`` and ``IOVSS`` on 9 pads each, and 17,183
+       obstruction rectangles on Metal1 to TopMetal2
+   * - ``gavdos_dfr.v``
+     - 40,137 instances of 57 cells, all with Liberty. 338 drivers without parasitics: 21
+       input ports, 26 output pads, 291 dummy loads
+   * - ``gavdos_dfr.pg.v``
+     - 308,651 instances of 69 cells, 350 of them without Liberty (75 bond pads, 4 corners,
+       271 pad fillers). 342 drivers without parasitics, the four supply ports added
+   * - SPEF
+     - 40,101 nets, 727.040 pF at the slow corner, 649.143 pF typical, 571.246 pF fast. Each
+       file equals sign-off's SPEF of run 12b net by net, and the files differ only in their
+       date line
+   * - Models
+     - 78 arc sets each. ``irq`` at 10 pF, from ``core_clk``: 7.204 to 7.543 ns slow,
+       4.346 to 4.768 ns typical, 2.953 to 3.358 ns fast
+
+Timing of ``gavdos_dfr.v`` with the SDC and SPEF views, worst slack in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 20 20
+
+   * - Mode
+     - Corner
+     - Setup
+     - Setup TNS
+     - Hold
+   * - func
+     - slow
+     - -1.386
+     - -11.589
+     - 0.052
+   * - func
+     - typical
+     - 2.237
+     - 0
+     - 0.045
+   * - func
+     - fast
+     - 4.250
+     - 0
+     - 0.052
+   * - shift
+     - slow
+     - 0.492
+     - 0
+     - 0.237
+   * - shift
+     - typical
+     - 2.784
+     - 0
+     - 0.132
+   * - shift
+     - fast
+     - 3.805
+     - 0
+     - 0.052
+   * - capture
+     - slow
+     - 0.838
+     - 0
+     - 0.237
+   * - capture
+     - typical
+     - 2.784
+     - 0
+     - 0.132
+   * - capture
+     - fast
+     - 3.805
+     - 0
+     - 0.050
+
+In ``func`` these agree with sign-off's figures of run 12b within 4 ps at every corner. The
+``shift`` and ``capture`` figures differ from sign-off's (-1.638 ns setup at the slow corner),
+whose constraints still timed the path from ``rst_n`` in those modes. The ``gavdos_dfr.pg.v``
+readback gives the same ``func`` slacks at the slow corner.
+
+The readback does not check everything. The layout was not run through DRC or LVS, which
+sign-off does on its own files, and neither netlist was compared with sign-off's netlist or
+the RTL. The abstract was read by OpenROAD alone and was not placed in a package or board
+flow. The timing models were compared with the flat analysis at the ``irq`` arc only, and
+hold no ``shift`` or ``capture`` mode.
