@@ -6,7 +6,8 @@ Each row is a fault shown by working a concrete case through the plan, with its 
 the fix now in the Gavdos-DFR specification, and the test or run that covers it. Rows DR-1
 to DR-13 come from the review of the plan against the requirements, and rows SR-1 to SR-5
 from the review of the changed plan. Test names are those of the testbench (Gavdos-DFR
-specification, section Verification).
+specification, section Verification). Rows CR-1 onwards come from the review of the
+revised clock distribution (Gavdos-DFR specification, section Clock distribution).
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +92,9 @@ specification, section Verification).
      - Serious
      - SRAM clock pins are balanced with the flops. The SRAM input hold (about 1.05 ns) is
        met with delay cells at the macro, budgeted at 2 to 4% of the cell area.
-     - Sign-off timing with hold in all modes (not yet run), insertion and skew script
-       (``make clock-tree``) and hold-buffer area script (``make hold-buffers``)
+     - Sign-off timing with hold in every mode at every corner (run 12b, whole run: hold
+       passes), insertion and skew script (``make clock-tree``) and hold-buffer area
+       script (``make hold-buffers``, 6.69% in run 12b)
    * - DR-9
      - The drain capacity is 2.5 times the input, so the drain is busy about 40% of the
        run. SRAM reads alone add about 2.8 mW at full drain, and the peak current is at
@@ -101,7 +103,8 @@ specification, section Verification).
      - Serious
      - The workload run has a full-drain window, in which each channel has a frame
        waiting, and prints its start and end. The power analysis uses that window.
-     - ``workload`` (window figures), sign-off IR on the window (not yet run)
+     - ``workload`` (window figures), sign-off IR on the window (run 12b, whole run: 0.39%
+       VDD and 0.37% VSS against 1.6%)
    * - DR-10
      - The SRAM forbids an access in the cycle before or after ``A_BIST_EN`` changes, and
        a write retiring next to the change or an abort in mid-element breaks this. In shift,
@@ -174,3 +177,29 @@ specification, section Verification).
        frame state resume at the next mini-slot. CHANNEL_RESET resets the walker and frame
        state of its channel.
      - ``reset_output``
+   * - CR-1
+     - The ``mac_div`` divider register is the source of a generated clock. Balanced as
+       a sink with the others, it puts its clock to output (about 0.4 ns) and the test mux
+       on top of the tree, and the ``mac_div`` sinks end about 0.6 ns after the
+       ``core_clk`` sinks. In the test modes the mux skips the divider, which brings the
+       ``mac_div`` sinks about 0.5 ns ahead of the rest of ``scan_g3``.
+     - Serious
+     - The divider is clocked at its gate's output, ahead of the branches, with a target
+       of its own, and is left out of the ``core_clk`` skew set. Its clock to output and
+       the mux stand in for the stages of a branch. The test input of the mux is reached
+       by one repeater from the group root, so that the ``mac_div`` sinks stay within the
+       skew of ``scan_g3``.
+     - ``make clock-tree`` (divider row, ``core_clk`` with ``mac_div``, ``scan_g3``):
+       run 13 at the tree stage, 1.10 ns at the divider, ``core_clk`` and ``mac_div``
+       within 0.272 ns, ``scan_g3`` within 0.043 ns
+   * - CR-2
+     - One gate per band cannot cover a 2.75 mm channel from one point: its net would
+       cross the channel and leave the far end some 0.5 ns late. Replicated gates, if
+       used, must sit at each feed point.
+     - Serious
+     - The gates stay at the root, and each group's gated clock is sent by its own
+       branch to each feed point of the group, so that one branch crosses a row at each
+       gap for each group that has sinks beyond it. No gate is replicated.
+     - ``make clock-tree`` per group in shift and capture (run 13 at the tree stage,
+       0.035 to 0.204 ns), shift simulation and sign-off hold in both test modes on the
+       final database

@@ -754,9 +754,11 @@ a change of floorplan moves the structure with it.
 
 The ``core_clk`` pad drives a trunk of ``sg13g2_buf_16`` repeaters, evenly spaced at 900 um
 at most, 20 um inside the north core edge to the west margin, down the margin and east along
-the centre band to the root at the core centre. The four group gates (``sg13g2_lgcp_1``) and
-a buffer in place of a gate for the registers on the ungated clock (phase counter and scan
-state) stand at the root, each followed by a strong buffer, the group root.
+the centre band to the root at the core centre. The four group gates (``sg13g2_lgcp_1``) stand
+at the root, each followed by a strong buffer, the group root. The registers on the ungated
+clock (phase counter and scan state) have a root of their own behind a
+``sg13g2_dlygate4sd2_1``, which stands in for a gate and for the branch wire that their
+branch of a few microns lacks.
 
 Every clock sink, SRAM clock pins included, lies in one of three bands: the south channel,
 the centre band and the north channel. Soft placement blockages across the four SRAM rows
@@ -780,15 +782,17 @@ stage count and by the drivers, not by delay cells. The trunk, the group roots a
 branches are routed with a rule of double width and double spacing.
 
 The test clock muxes take the place of a feed. In the test modes their clock input comes
-from a branch of two repeaters from the group root of group 0 (``dmd_clk``, inverted
+from a branch of one repeater from the group root of group 0 (``dmd_clk``, inverted
 ``dmd_clk``, ``spi_sclk``) or group 3 (``mac_div``), and the mux output drives a leaf tree of
 the same two levels. In func the ``dmd_clk`` and ``spi_sclk`` pads reach their muxes by
 repeater chains of their own.
 
-The ``mac_div`` divider register is the source of a generated clock. It is clocked from the
-group 3 root, ahead of the branches, beside its test mux, so that its clock to output and
-the mux stand in for the two repeaters of a branch and the ``mac_div`` sinks are balanced
-with the ``core_clk`` sinks. It is clocked early by design, so it is left out of the
+The ``mac_div`` divider register is the source of a generated clock. It is clocked at the
+output of the group 3 gate, ahead of the group root and the branches, and stands with its
+test mux beside the gate, so that its clock to output and the mux stand in for the group root
+and the first branch stages. The L2 buffers of the ``mac_div`` tree stand beside the mux and
+drive the wires to the formatter, and the ``mac_div`` sinks are balanced with the
+``core_clk`` sinks. It is clocked early by design, so it is left out of the
 ``core_clk`` skew set and judged against its own target, the insertion of its clock pin
 within the branch delay of the other sinks. The forwarded ``mac_clk`` leaves the mux by a
 repeater chain of its own to the east pad.

@@ -53,6 +53,19 @@ proc load_parasitics {} {
     return "extracted from the routed wires, slow-corner capacitance"
   }
   source $::platform/setRC.tcl
+  # after global routing the tree is judged on the global routes (CLOCK_TREE_ROUTE=global)
+  if {[info exists ::env(CLOCK_TREE_ROUTE)] && $::env(CLOCK_TREE_ROUTE) eq "global"} {
+    if {![info exists ::globally_routed]} {
+      set ::env(MIN_ROUTING_LAYER) Metal2
+      set ::env(MAX_ROUTING_LAYER) Metal5
+      source flow/scripts/route_layers.tcl
+      source flow/scripts/route_setup.tcl
+      global_route
+      set ::globally_routed 1
+    }
+    estimate_parasitics -global_routing
+    return "estimated from global routes"
+  }
   estimate_parasitics -placement
   return "estimated from placement"
 }

@@ -73,7 +73,7 @@ proc bisect {points k} {
 # two levels of buffers below a feed net, fanout 8 at most on each
 # Every sink of the feed sees exactly one L2 and one L1 buffer, whatever the
 # feed's size, so that the feeds of all bands have the same stage count.
-proc build_leaf_tree {prefix feed sinks} {
+proc build_leaf_tree {prefix feed sinks {anchor {}}} {
   set points {}
   foreach iterm $sinks {
     lassign [$iterm getAvgXY] ok x y
@@ -90,7 +90,7 @@ proc build_leaf_tree {prefix feed sinks} {
   }
   set index 0
   foreach group $level2 {
-    lassign [centroid $group] x y
+    lassign [expr {[llength $anchor] ? $anchor : [centroid $group]}] x y
     set net2 [new_buffer ${prefix}_l2_$index $::strong_buffer $x $y $feed]
     set leaf_index 0
     foreach leaf $group {
@@ -286,8 +286,11 @@ foreach group {0 1 2 3} {
   dict set group_roots $group [list $net $loads]
   lappend ::branch_nets $net
 }
-# sg13g2_buf_1 comes within 0.15 ns of a gate's delay with the root buffer as its load
-set ungated [new_buffer clock_root_gate [$db findMaster sg13g2_buf_1] [expr {$core_x - 4.0}] $core_y $root_net]
+# The registers on the ungated clock have no gate and a branch of a few
+# microns, so the cell in place of the gate stands in for both: a
+# sg13g2_dlygate4sd2_1 brings them within 0.05 ns of the earliest feed at
+# global routing (run 13).
+set ungated [new_buffer clock_root_gate [$db findMaster sg13g2_dlygate4sd2_1] [expr {$core_x - 4.0}] $core_y $root_net]
 set ungated_root [new_buffer clock_gate_buffer_root $::strong_buffer [expr {$core_x - 4.0}] \
   [expr {$core_y + 3.78}] $ungated]
 foreach iterm $root_sinks {
@@ -297,16 +300,21 @@ dict set group_roots root [list $ungated_root $root_sinks]
 
 # mac_div divider
 # The divider is the source of a generated clock, so it is clocked at its
-# gate's output, ahead of the group root and the branches, and sits beside
-# its test mux; its clock to output and the mux stand in for the group root
-# and the three stages of a branch.
+# gate's output, ahead of the group root and the branches.  It stands with
+# its test mux beside the gate, so that its clock to output and the mux take
+# the place of the group root and the first stages of a branch, and the mux
+# drives the tree of the mac_div registers like a feed.
 set mux [sta::sta_to_db_inst [get_cells u_core/u_clock_reset/u_mux_mac/u_cell]]
 set divider_net [[$mux findITerm A0] getNet]
-lassign [$mux getLocation] x y
+set gate_3 [sta::sta_to_db_inst [get_cells u_core/u_clock_reset/u_gate_3/u_cell]]
+lassign [$gate_3 getLocation] x y
+set y [expr {$y - 2 * [[$gate_3 getMaster] getHeight]}]
+$mux setLocation $x $y
+$mux setPlacementStatus PLACED
 $divider setLocation [expr {$x - [[$divider getMaster] getWidth]}] $y
 $divider setPlacementStatus PLACED
 set tick_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] mac_div_loads]
-$tick_buffer setLocation [expr {$x - [[$divider getMaster] getWidth]}] [expr {$y + [[$mux getMaster] getHeight]}]
+$tick_buffer setLocation [expr {$x - [[$divider getMaster] getWidth]}] [expr {$y - [[$mux getMaster] getHeight]}]
 $tick_buffer setPlacementStatus PLACED
 set tick_net [odb::dbNet_create $block mac_div_loads_net]
 foreach iterm [$divider_net getITerms] {
@@ -397,6 +405,8 @@ build_chain clock_mac_feed $pad_net [list [um $mx] [um $my] [expr {[um $px] - 10
   450.0 [$db findMaster sg13g2_buf_8]
 
 # trees below the test clock muxes
+# The mac_div mux stands at the root, away from its registers, so its L2
+# buffers stand beside it and drive the long wires.
 foreach name $mux_nets {
   set net [$block findNet $name]
   set sinks {}
@@ -405,7 +415,12 @@ foreach name $mux_nets {
       lappend sinks $iterm
     }
   }
-  build_leaf_tree $name $net $sinks
+  set anchor {}
+  if {$name eq "clock_mac"} {
+    lassign [$mux getLocation] mx my
+    set anchor [list [um $mx] [expr {[um $my] - 3.78}]]
+  }
+  build_leaf_tree $name $net $sinks $anchor
   incr feeds
 }
 
@@ -436,7 +451,7 @@ foreach net [concat [lrange $trunk 1 end] $::branch_nets] {
 # legal sites, then fixed, so that no later placement moves a tree cell
 global_connect
 detailed_placement
-foreach inst [concat $::tree_cells [list $divider $tick_buffer]] {
+foreach inst [concat $::tree_cells [list $divider $mux $tick_buffer]] {
   $inst setPlacementStatus FIRM
 }
 foreach group {0 1 2 3} {
