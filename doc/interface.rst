@@ -387,6 +387,12 @@ it follows a change of either register one core cycle later. It stays high until
 enabled bits are cleared or disabled. An IRQ_STATUS bit is set by its event and cleared by
 writing 1 to it. An event in the cycle of the clearing write leaves the bit set.
 
+The host samples ``irq`` as a level through its own synchronizer, so the pin has no setup or
+hold relation to any host clock. Its timing budget comes from the chip alone: the register's
+clock to output, the pad and the 10 pF board load must settle within the core cycle in which
+the register changed, with 1 ns to spare before the next ``core_clk`` edge at the pin. The
+output delay of 1 ns against ``core_clk`` in the constraints states exactly this.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 84
