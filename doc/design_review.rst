@@ -82,8 +82,8 @@ revised clock distribution (Gavdos-DFR specification, section Clock distribution
      - ``scan_en`` is registered at a shift-cycle boundary, and the gates stay closed for a
        whole shift cycle on each side of capture. The flow constraints leave ``scan_en``
        free, and the enable tree is timed as a ``core_clk`` path.
-     - Shift and capture simulation (``make shift_sim``, on the placed netlist so far), flow timing of
-       the scan-enable tree
+     - Shift and capture simulation (``scripts/shift_sim``, on the final netlist of run 12b:
+       no bit error), flow timing of the scan-enable tree
    * - DR-8
      - With the SRAM clock pins 0.5 ns early, only 0.1 ns of the 0.6 ns skew target is left
        for about 6,000 flops on four gated trees. The read path does not need the early
@@ -189,11 +189,14 @@ revised clock distribution (Gavdos-DFR specification, section Clock distribution
        the mux stand in for the stages of a branch. The test input of the mux is reached
        by one repeater from the group root, so that the ``mac_div`` sinks stay within the
        skew of ``scan_g3``.
-     - ``make clock-tree`` (divider row, ``core_clk`` with ``mac_div``, ``scan_g3``):
-       run 13 at the tree stage, 1.10 ns at the divider, ``core_clk`` and ``mac_div``
-       within 0.272 ns, ``scan_g3`` within 0.043 ns
+     - ``make clock-tree`` (divider row, ``core_clk`` with ``mac_div``, ``scan_g3``). At
+       global routing in run 13 the first build put the ``mac_div`` registers 0.35 ns late
+       and group 3 0.34 ns late; after the fix (divider and mux beside the gate) they sit
+       at 2.380 to 2.418 ns among feeds of 2.232 to 2.491 ns (Run 13: the clock
+       distribution built by script). The whole run of the final database is still to
+       come.
    * - CR-2
-     - One gate per band cannot cover a 2.75 mm channel from one point: its net would
+     - One gate per band cannot cover a 2.736 mm channel from one point: its net would
        cross the channel and leave the far end some 0.5 ns late. Replicated gates, if
        used, must sit at each feed point.
      - Serious
@@ -201,5 +204,5 @@ revised clock distribution (Gavdos-DFR specification, section Clock distribution
        branch to each feed point of the group, so that one branch crosses a row at each
        gap for each group that has sinks beyond it. No gate is replicated.
      - ``make clock-tree`` per group in shift and capture (run 13 at the tree stage,
-       0.035 to 0.204 ns), shift simulation and sign-off hold in both test modes on the
-       final database
+       0.035 to 0.204 ns). The shift simulation and sign-off hold in both test modes on a
+       final database with this distribution are still to come.

@@ -210,7 +210,7 @@ match the SPEF and SDC names.
 Abstract
 --------
 
-``gavdos_dfr.lef`` is a CLASS BLOCK macro of 3450 by 3450 µm. Each signal port has one pin on
+``gavdos_dfr.lef`` is a CLASS BLOCK macro of the die's outline, 3,436 by 3,436 µm (3,450 µm in run 12b). Each signal port has one pin on
 its bond pad, and each supply port has one PORT on each of its bond pads. The pins are the
 70 µm squares of the pads' top layer, TopMetal2, and each of the 75 pin rectangles of run 12b
 coincides with a bond pad. The supply pins carry ``USE POWER`` or ``USE GROUND`` with
@@ -228,9 +228,10 @@ which are the same file as the kit's. Its output is the typical SPEF (``C_UNIT 1
 slow and fast files are copies in which ``C_UNIT`` is 1.12 and
 0.88 PF, as sign-off scales its one extraction.
 
-Three kinds of driver have no parasitics: the input ports and the output pads' ``pad`` pins,
-whose nets end on the bond pad with no wire, and the outputs of the clock tree's dummy loads
-(``clkload*``), which drive nothing.
+Some drivers have no parasitics: the input ports and the output pads' ``pad`` pins, whose
+nets end on the bond pad with no wire. In run 12b the tree builder's dummy loads
+(``clkload*``), which drive nothing, had none either; the built distribution has no such
+cells.
 
 ``make views-spef-check`` compares each corner's SPEF with sign-off's, net by net, once
 sign-off has run on the same database. It fails if a net is missing in either file or if the
@@ -244,7 +245,7 @@ Each mode's SDC is read in a session of its own on the final database, as sign-o
 after the clock tree: ``::clock_tree_built`` is set, the committed ``func.sdc``, ``shift.sdc`` or
 ``capture.sdc`` is sourced from the project's root, and every clock is propagated. The
 result is written with six digits, because four give the core period as 9.7656 ns. The
-written files source neither ``/opt/signoff/sdc.tcl`` nor the project's SDC files. The port budgets
+written files source neither the sign-off command's SDC helper nor the project's SDC files. The port budgets
 count from the ``core_clk`` pin edge and have no reference pins, so one file serves every
 corner. The files keep the board model of the committed constraints, ``sg13g2_buf_4`` at
 every input and 10 pF at every output.
@@ -355,7 +356,8 @@ constant in ``shift`` and ``capture``.
      - 78 arc sets each. ``irq`` at 10 pF, from ``core_clk``: 7.204 to 7.543 ns slow,
        4.346 to 4.768 ns typical, 2.953 to 3.358 ns fast
 
-Timing of ``gavdos_dfr.v`` with the SDC and SPEF views, worst slack in ns:
+Timing of ``gavdos_dfr.v`` with the SDC and SPEF views, worst slack in ns. The max column
+takes setup, recovery and path-delay checks together, the min column hold and removal.
 
 .. list-table::
    :header-rows: 1
@@ -363,9 +365,9 @@ Timing of ``gavdos_dfr.v`` with the SDC and SPEF views, worst slack in ns:
 
    * - Mode
      - Corner
-     - Setup
-     - Setup TNS
-     - Hold
+     - Max
+     - Max TNS
+     - Min
    * - func
      - slow
      - -1.386
@@ -412,9 +414,11 @@ Timing of ``gavdos_dfr.v`` with the SDC and SPEF views, worst slack in ns:
      - 0
      - 0.050
 
-In ``func`` these agree with sign-off's figures of run 12b within 4 ps at every corner. The
-``shift`` and ``capture`` figures differ from sign-off's (-1.638 ns setup at the slow corner),
-whose constraints still timed the path from ``rst_n`` in those modes. The ``gavdos_dfr.pg.v``
+The func slow figure is the path from ``rst_n`` into the reset synchronizers, which run 12b
+padded with delay cells and which the current constraints bound to one core period. In
+``func`` these agree with sign-off's figures of run 12b within 4 ps at every corner. The
+``shift`` and ``capture`` figures differ from sign-off's (-1.638 ns recovery at the slow
+corner), whose constraints still timed the path from ``rst_n`` in those modes. The ``gavdos_dfr.pg.v``
 readback gives the same ``func`` slacks at the slow corner.
 
 The readback does not check everything. The layout was not run through DRC or LVS, which

@@ -84,4 +84,4 @@ The ``core_clk`` and ``mac_div`` sinks then span 2.195 to 2.491 ns, a skew of ab
 against the specification's 0.6 ns and the plan's 0.45 ns, with the latest sink 1 ns inside
 the 3.5 ns insertion limit before sign-off's extraction and derates. The channel feeds stay
 about 0.12 ns after the centre feeds, the cost of their longer branches over the same three
-stages. Run 14, ``make signoff`` from a clean checkout at c6cdda4, builds on this.
+stages.

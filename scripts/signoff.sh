@@ -25,11 +25,11 @@ if [ ! -f "$final" ]; then
     exit 1
 fi
 
-# the run records its figures in runs/signoff.csv when asked (SIGNOFF_RECORD=1) or when
-# there is no record yet; otherwise the record check compares against the committed one
-record=()
-if [ "${SIGNOFF_RECORD:-0}" = 1 ] || [ ! -f runs/signoff.csv ]; then
-    record=(--record)
+# A whole run from a checkout renews runs/signoff.csv, which is then committed with the run's
+# record; SIGNOFF_RECORD=0 compares against the committed figures instead.
+record=(--record)
+if [ "${SIGNOFF_RECORD:-1}" = 0 ] && [ -f runs/signoff.csv ]; then
+    record=()
 fi
 step "signoff" signoff run signoff/gavdos_dfr.toml -j "${NUM_CORES:-8}" "${record[@]}"
 # the scripts themselves, since the make targets would first bring the flow up to date

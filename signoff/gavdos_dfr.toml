@@ -72,7 +72,7 @@ module = "dfr_frame_state"
 text = ["else if (discards_total > 3'd3) begin"]
 reason = "at most two discard events share a cycle and symbols of one channel arrive at least three core cycles apart, so no more than one discard is ever owed"
 
-# clock-domain crossings (doc/plan.rst, clocking and resets)
+# clock-domain crossings (Gavdos-DFR specification, sections Clocks and crossings, and Resets)
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_input_fifo.write_gray", "u_core.u_input_fifo.write_binary[3]", "u_core.u_input_fifo.read_gray", "u_core.u_input_fifo.read_binary[3]", "u_core.u_input_fifo.drop_toggle", "u_core.u_spi_slave.cmd_req", "u_core.u_regs.cmd_ack"]
@@ -131,7 +131,7 @@ workload = "test=workload"
 from_ns = "full_drain_start_ns"
 to_ns = "full_drain_end_ns"
 
-# the kit's main rules, as a release runs them above 10,000 cells: on the 3.45 mm die the
-# extra rules (extra0, extra4) ran over an hour without an end in the whole run on run 11
+# the kit's main rules, as a release runs them above 10,000 cells: on the 3.45 mm die of
+# run 11 the extra rules (extra0, extra4) ran over an hour without an end in the whole run
 [decks]
 extra_rules = false
