@@ -778,7 +778,8 @@ into clusters of equal size: ``sg13g2_buf_8`` drivers of at most eight sinks (L1
 ``sg13g2_buf_16`` drivers of at most eight L1 buffers (L2) at their centres. Every sink
 therefore sees the same stages from the pad: pad, trunk, gate, group root, two repeaters,
 feed, L2 and L1. A leaf tree never leaves its band. The bands are balanced by this equal
-stage count and by the drivers, not by delay cells. The trunk, the group roots and the
+stage count and by the drivers, not by delay cells; the delay cell of the ungated root stands
+in for a gate and a branch that those registers do not have. The trunk, the group roots and the
 branches are routed with a rule of double width and double spacing.
 
 The test clock muxes take the place of a feed. In the test modes their clock input comes
@@ -833,9 +834,10 @@ row.
      - 3.15 of the specification's 3.5
      - 4.57 (latest sink)
 
-The run 12b column is read from a slow-corner path to a channel 0 register of that run. A
-``sg13g2_buf_16`` stage takes 0.13 to 0.17 ns there, so the structure's eight buffer stages
-after the pad and gate come to about 2.7 ns (estimate). The skew budget is 0.45 ns of the
+The run 12b column is read from a slow-corner path to a channel 0 register of that run, where
+a ``sg13g2_buf_16`` stage takes 0.13 to 0.17 ns. The structure has eleven cells from the pad
+to a sink (pad, four trunk buffers, gate, group root, two repeaters, feed, L2, L1). Placed and
+routed globally, without derates, it reaches its sinks at 2.1 to 2.5 ns (run 13, estimate). The skew budget is 0.45 ns of the
 specification's 0.6 ns: 0.15 ns between branches, whose routes range from 0.3 to 1.4 mm
 over the same three stages, 0.2 ns within the leaf trees, whose clusters and SRAM pin loads
 differ, and 0.1 ns for the stand-in buffer at the ungated root and the test muxes. Each

@@ -122,11 +122,12 @@ foreach {sdc judged} $analyses {
   delete_clock -all
   unset_case_analysis [get_ports {test_mode scan_en}]
   read_sdc flow/sdc/$sdc.sdc
-  set parasitics [load_parasitics]
 
-  # derates are taken off, so skew is the tree's own spread and not OCV
+  # derates are taken off, so skew is the tree's own spread and not OCV; the clocks are
+  # propagated before the estimate, which gives a tree net its wire only then
   unset_timing_derate
   set_propagated_clock [all_clocks]
+  set parasitics [load_parasitics]
 
   set latency [dict create]
   set sink_names [dict create]
@@ -167,9 +168,12 @@ foreach {sdc judged} $analyses {
       set first [tcl::mathfunc::min {*}$mac_sinks]
       puts [format "%-8s %-32s %6d %9.3f %9.3f %8s  %s" func "mac_div divider" 1 $divider_latency \
         $divider_latency - "ahead of the mac_div sinks by [format %.3f [expr {$first - $divider_latency}]] ns"]
-      if {$divider_latency > $::insertion_limit || $divider_latency > $first} {
-        lappend ::failures [format "func: mac_div divider clocked at %.4f ns, not ahead of its sinks (%.4f ns)\
-          and within %.1f ns" $divider_latency $first $::insertion_limit]
+      # its clock to output and the test mux stand in for about 0.7 ns of branch, so it leads its
+      # sinks by 0.4 to 1.4 ns
+      set lead [expr {$first - $divider_latency}]
+      if {$divider_latency > $::insertion_limit || $lead < 0.4 || $lead > 1.4} {
+        lappend ::failures [format "func: mac_div divider clocked at %.4f ns, %.4f ns ahead of its sinks,\
+          outside 0.4 to 1.4 ns or over %.1f ns" $divider_latency $lead $::insertion_limit]
       }
     }
   }

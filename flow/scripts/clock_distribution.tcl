@@ -83,7 +83,7 @@ proc build_leaf_tree {prefix feed sinks {anchor {}}} {
   set level2 [bisect [lmap leaf $leaves {concat [centroid $leaf] [list $leaf]}] \
     [expr {([llength $leaves] + 7) / 8}]]
   if {[llength $level2] > 8} {
-    utl::error FLW 922 "$prefix: [llength $points] sinks need more than two levels below the feed"
+    utl::error FLW 962 "$prefix: [llength $points] sinks need more than two levels below the feed"
   }
   foreach iterm $sinks {
     $iterm disconnect
@@ -135,7 +135,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[dict size $rows] != 4} {
-  utl::error FLW 923 "[dict size $rows] SRAM rows, the distribution needs four"
+  utl::error FLW 963 "[dict size $rows] SRAM rows, the distribution needs four"
 }
 set row_spans {}
 set row_gaps {}
@@ -205,7 +205,7 @@ foreach iterm [clock_loads $core_net] {
   }
 }
 if {[llength $gates] != 4} {
-  utl::error FLW 920 "[llength $gates] group clock gates on the core_clk root"
+  utl::error FLW 960 "[llength $gates] group clock gates on the core_clk root"
 }
 set offset 0
 foreach group {0 1 2 3} {
@@ -216,7 +216,8 @@ foreach group {0 1 2 3} {
 }
 
 # core_clk trunk
-# From the pad it runs 20 um inside the core's north edge to the west margin,
+# It starts 20 um inside the core's north edge in the west margin, next to
+# the pad, since the first SRAM of the north row lies under the pad, and runs
 # down the margin to the centre band and east to the root, with buffers
 # evenly spaced at 900 um at most.
 proc build_chain {prefix net points spacing master} {
@@ -253,11 +254,10 @@ proc build_chain {prefix net points spacing master} {
   }
   return $nets
 }
-set pad_x [um [lindex [[sta::sta_to_db_pin [get_pins u_pad_core_clk/p2c]] getAvgXY] 1]]
 set top_y [expr {[um [$core yMax]] - 20.0}]
 set west_x [expr {[um [$core xMin]] + 40.0}]
 set trunk [build_chain clock_trunk $core_net \
-  [list $pad_x $top_y $west_x $top_y $west_x $core_y [expr {$core_x - 10.0}] $core_y] 900.0 $::strong_buffer]
+  [list $west_x $top_y $west_x $core_y [expr {$core_x - 10.0}] $core_y] 900.0 $::strong_buffer]
 set root_net [lindex $trunk end]
 
 # group roots
@@ -401,7 +401,7 @@ lassign [$mux getLocation] mx my
 set pad_net [new_buffer clock_mac_pad $::strong_buffer [um $mx] [expr {[um $my] + 3.78}] $mac_net]
 $pad_pin connect $pad_net
 lassign [$pad_pin getAvgXY] ok px py
-build_chain clock_mac_feed $pad_net [list [um $mx] [um $my] [expr {[um $px] - 10.0}] [um $py]] \
+build_chain clock_mac_feed $pad_net [list [um $mx] [um $my] [expr {[um [$core xMax]] - 10.0}] [um $py]] \
   450.0 [$db findMaster sg13g2_buf_8]
 
 # trees below the test clock muxes
@@ -411,7 +411,8 @@ foreach name $mux_nets {
   set net [$block findNet $name]
   set sinks {}
   foreach iterm [clock_loads $net] {
-    if {[[$iterm getInst] getMaster] ne "NULL" && ![[[$iterm getInst] getMaster] isPad]} {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isPad] && [$inst getName] ne "clock_mac_pad"} {
       lappend sinks $iterm
     }
   }
@@ -426,19 +427,18 @@ foreach name $mux_nets {
 
 # dmd_clk and spi_sclk feeds
 # Their pads lie over a millimetre from the test muxes, so the pad nets get
-# repeaters too.  The spi_sclk feed climbs the west gap of the south rows.
+# repeaters too.  The spi_sclk feed starts at the west gap of the south rows,
+# beside its pad, and climbs it, since no cell stands on the SRAMs between.
 set dmd_pad [lrange [[sta::sta_to_db_pin [get_pins u_pad_dmd_clk/p2c]] getAvgXY] 1 2]
 set dmd_mux [[sta::sta_to_db_inst [get_cells u_core/u_clock_reset/u_mux_dmd/u_cell]] getLocation]
 set dmd_feed [build_chain clock_dmd_feed [db_net u_pad_dmd_clk/p2c] \
   [list [expr {[um [$core xMin]] + 10.0}] [um [lindex $dmd_pad 1]] \
         [um [lindex $dmd_mux 0]] [um [lindex $dmd_mux 1]]] 450.0 [$db findMaster sg13g2_buf_8]]
 
-set spi_pad [lrange [[sta::sta_to_db_pin [get_pins u_pad_spi_sclk/p2c]] getAvgXY] 1 2]
 set spi_mux [[sta::sta_to_db_inst [get_cells u_core/u_clock_reset/u_mux_spi/u_cell]] getLocation]
 set gap_x [lindex [lindex $row_gaps 0] 0]
 set spi_feed [build_chain clock_spi_feed [db_net u_pad_spi_sclk/p2c] \
-  [list [um [lindex $spi_pad 0]] [expr {[um [$core yMin]] + 10.0}] \
-        $gap_x [expr {[um [$core yMin]] + 10.0}] \
+  [list $gap_x [expr {[um [$core yMin]] + 10.0}] \
         $gap_x [um [lindex $spi_mux 1]] \
         [um [lindex $spi_mux 0]] [um [lindex $spi_mux 1]]] 450.0 [$db findMaster sg13g2_buf_8]]
 
@@ -446,6 +446,20 @@ set spi_feed [build_chain clock_spi_feed [db_net u_pad_spi_sclk/p2c] \
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net [concat [lrange $trunk 1 end] $::branch_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# no tree net over the kit's fanout limit of 8
+foreach inst $::tree_cells {
+  set loads [llength [clock_loads [[$inst findITerm X] getNet]]]
+  if {$loads > 8} {
+    utl::error FLW 965 "[$inst getName] drives $loads clock loads, over the limit of 8"
+  }
+}
+foreach group {0 1 2 3} {
+  set loads [llength [clock_loads [$block findNet clock_gate_$group]]]
+  if {$loads > 8} {
+    utl::error FLW 965 "gate $group drives $loads clock loads, over the limit of 8"
+  }
 }
 
 # legal sites, then fixed, so that no later placement moves a tree cell
@@ -457,7 +471,7 @@ foreach inst [concat $::tree_cells [list $divider $mux $tick_buffer]] {
 foreach group {0 1 2 3} {
   [sta::sta_to_db_inst [get_cells u_core/u_clock_reset/u_gate_$group/u_cell]] setPlacementStatus FIRM
 }
-utl::info FLW 921 "clock distribution: trunk of [expr {[llength $trunk] - 1}] buffers, $feeds feeds,\
+utl::info FLW 961 "clock distribution: trunk of [expr {[llength $trunk] - 1}] buffers, $feeds feeds,\
   [llength $::tree_cells] tree cells, root at $core_x $core_y um"
 
 # The tree is complete, so the flow's tree builder is left nothing to do.
@@ -465,5 +479,5 @@ if {[info commands ::clock_tree_synthesis_flow] eq ""} {
   rename ::clock_tree_synthesis ::clock_tree_synthesis_flow
 }
 proc ::clock_tree_synthesis {args} {
-  utl::info FLW 924 "clock tree built by flow/scripts/clock_distribution.tcl"
+  utl::info FLW 964 "clock tree built by flow/scripts/clock_distribution.tcl"
 }
