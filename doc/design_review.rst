@@ -7,7 +7,9 @@ the fix now in the Gavdos-DFR specification, and the test or run that covers it.
 to DR-13 come from the review of the plan against the requirements, and rows SR-1 to SR-5
 from the review of the changed plan. Test names are those of the testbench (Gavdos-DFR
 specification, section Verification). Rows CR-1 onwards come from the review of the
-revised clock distribution (Gavdos-DFR specification, section Clock distribution).
+revised clock distribution (Gavdos-DFR specification, section Clock distribution): CR-1 and
+CR-2 from the review of the revised plan, CR-3 to CR-11 from trials of the distribution
+script on the placed database of run 12b before it was built in the new floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +208,71 @@ revised clock distribution (Gavdos-DFR specification, section Clock distribution
      - ``make clock-tree`` per group in shift and capture (run 13 at the tree stage,
        0.035 to 0.204 ns). The shift simulation and sign-off hold in both test modes on a
        final database with this distribution are still to come.
+   * - CR-3
+     - ``scripts/clock_tree.tcl`` loaded the placement estimate before it propagated the
+       clocks, and the estimate then gave clock nets no wire. The tree-stage judgement timed
+       pin loads only: 0.174 ns of skew where the tree had 0.415 ns.
+     - Serious
+     - The clocks are propagated before the estimate.
+     - ``make clock-tree`` on the placed database of run 13 with the distribution built:
+       0.416 ns on placement estimates, 0.298 ns on global routes
+   * - CR-4
+     - Nothing keeps a channel branch in its gap. In run 12b's floorplan (78 um gaps) 8 of 10
+       gap hops ran round a row end at global routing, at 1.12 to 2.26 mm against 0.46 mm.
+     - Serious
+     - Gaps of 91 um in the new floorplan. No reserve of tracks is made.
+     - Global route of the placed database of run 13: all eight gap hops 460 to 482 um.
+       The detailed routes of the final database are still to be read.
+   * - CR-5
+     - Centre branches are 0.22 to 0.44 mm long and channel branches 1.35 to 1.37 mm over
+       the same three stages, so channel feeds arrive up to 0.2 ns after centre feeds.
+     - Costs margin
+     - None yet. The difference stays inside the 0.45 ns skew budget.
+     - ``make clock-tree``: 0.298 ns on global routes (run 13); sign-off's extraction of
+       the final database
+   * - CR-6
+     - ``irq`` is timed against the ``core_clk`` pin through a pad that takes 4.77 ns into
+       10 pF at the slow corner. Its slack falls one for one with the register's clock
+       insertion and turns negative above about 3.06 ns.
+     - Serious at the budget
+     - The built structure clocks the register at about 2.4 ns (run 13, estimate), with no
+       useful skew.
+     - Sign-off setup at the slow corner to ``irq`` on the final database
+   * - CR-7
+     - The ``mac_clk`` repeater chain started on ``clock_mac``, and the leaf tree took its
+       first buffer as a sink, which loaded one ``mac_div`` leaf with 0.152 pF and put
+       ``mac_clk`` behind L2 and L1.
+     - Serious for clock slew
+     - The chain's first buffer stays on the mux output alone.
+     - Sign-off clocks check (slew at the typical corner) on the final database
+   * - CR-8
+     - The divider is clocked 0.9 to 1.2 ns ahead of the other group 3 flops and its scan
+       successor misses shift hold by 0.106 ns at the fast corner before repair. The
+       divider's own check could not fail.
+     - Minor
+     - Hold repair of the shift rounds. The check now asks for a lead of 0.4 to 1.4 ns
+       over its sinks.
+     - ``make clock-tree`` divider row (1.014 ns on global routes, run 13), sign-off hold
+       in shift on the final database, shift simulation
+   * - CR-9
+     - The trunk's first repeater fell on the north row's first SRAM under the pad and
+       was legalized 116 um away; the ``spi_sclk`` and ``mac_clk`` chains each had a
+       repeater on an SRAM or outside the core.
+     - Minor
+     - The trunk starts in the west margin and the chains start and end on rows outside
+       the SRAMs.
+     - Largest legalization move of a tree cell 18.9 um (run 13 placed database)
+   * - CR-10
+     - The section did not match the script in four places: the delay cell of the ungated
+       root, the ``mac_clk`` chain, the divider's target and the stage arithmetic.
+     - Minor
+     - The section describes the script as built.
+     - Reading of the section against ``flow/scripts/clock_distribution.tcl``
+   * - CR-11
+     - Only the L2 count was guarded against the fanout limit, two message numbers were
+       also used by the scan stitch, and the trunk assumes the ``core_clk`` pad at the
+       northwest corner with end margins over 60 um.
+     - Minor
+     - Every tree net and gate output is checked against 8 loads, and messages are
+       numbered FLW 960 to 965. The trunk's corner stays an assumption of the plan.
+     - The script's fanout error
