@@ -34,3 +34,13 @@ shift-ir:
 
 bist-sim:
 	BIST_ODB=$(MEASURE_ODB) scripts/bist_sim/run.sh $(MEASURE_OUT)/bist_sim
+
+# pictures of the layout and of the clock distribution, committed under runs/
+.PHONY: pictures
+
+pictures:
+	mkdir -p $(MEASURE_OUT)
+	PICTURE_ODB=$(MEASURE_ODB) PICTURE_BOXES=$(MEASURE_OUT)/boxes.txt $(MEASURE_OPENROAD) scripts/dump_boxes.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(MEASURE_OUT)/boxes.txt -rd png=runs/layout.png
+	PICTURE_ODB=$(MEASURE_ODB) PICTURE_LINES=$(MEASURE_OUT)/clock_lines.txt $(MEASURE_OPENROAD) scripts/clock_picture.tcl
+	klayout -zz -r scripts/clock_picture.py -rd lines=$(MEASURE_OUT)/clock_lines.txt -rd png=runs/clock_tree.png
