@@ -79,17 +79,18 @@ from = ["u_core.u_input_fifo.write_gray", "u_core.u_input_fifo.write_binary[3]",
 reason = "the input FIFO's Gray pointers (synthesis keeps one register for the equal top bits of the binary and Gray counts), the drop toggle, and the SPI request and acknowledge toggles each pass a two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["capture"]
-reason = "in the test modes the reset bypass takes rst_n past the synchronizers to every register, and the tester holds it steady from before the first shift to after the unload"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-to = ["u_core.u_clock_reset.u_reset_dmd.stage1", "u_core.u_clock_reset.u_reset_dmd.stage2", "u_core.u_clock_reset.u_reset_spi.stage1", "u_core.u_clock_reset.u_reset_spi.stage2"]
+to = ["u_core.u_clock_reset.u_reset_core.stage1", "u_core.u_clock_reset.u_reset_core.stage2", "u_core.u_clock_reset.u_reset_mac.stage1", "u_core.u_clock_reset.u_reset_mac.stage2", "u_core.u_clock_reset.u_reset_dmd.stage1", "u_core.u_clock_reset.u_reset_dmd.stage2", "u_core.u_clock_reset.u_reset_spi.stage1", "u_core.u_clock_reset.u_reset_spi.stage2"]
 reason = "rst_n asserts asynchronously and is released in each domain by its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+to = ["u_core.u_clock_reset.phase", "u_core.u_clock_reset.scan_state"]
+reason = "the shift-phase and scan-state registers are reset by rst_n directly and load their reset values as data while test_mode is low, so a release next to a core_clk edge leaves them unchanged"
 
 [[crossing]]
 scheme = "reset"
