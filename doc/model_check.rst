@@ -196,7 +196,8 @@ the models.
 3. A frame whose first symbol lacks its strobe is started (it claims a region
    or overruns) and is discarded at once. It holds the region only until the
    write buffers are empty.
-4. Condition (b) of frame ready counts the write buffers but not a write that
+4. The second condition of READY (all write buffers of the channel empty; Specification,
+   Frame life, item 4) counts the write buffers but not a write that
    has moved into a bank input register. This is safe because the first read
    of the frame follows the tag slot and reaches the SRAM after that write.
 5. Frame ready, the grant and the credit count are registers. The grant is

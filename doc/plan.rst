@@ -593,8 +593,9 @@ passes between two subtrees of one group with different insertion delay (behind 
 clock mux), it goes through a lockup latch (``sg13g2_dllrq_1``, open while the source clock
 is low). The scan inputs are ``dmd_data[7:0]`` and the scan outputs ``mac_data[7:0]``.
 Chain structure and shift timing are discussed in Design for Testability of an MMC Host
-Controller, chapter 3. At the default ``WB_DEPTH`` the chains are about 640 flops long
-(estimate), and one load takes about 25 us at the shift rate. The assignment of chains to
+Controller, chapter 3. At the default ``WB_DEPTH`` the chains were estimated at about 640 flops
+before stitching; the stitched chains hold 730 and 731 flops (run 12b, the chain check), and
+one load takes about 28.7 us at the shift rate (Scan description, shift protocol). The assignment of chains to
 pins is fixed when the chains are stitched.
 
 In test modes ``A_MEN``, ``A_BIST_EN`` and ``A_BIST_MEN`` are forced low at each SRAM, so

@@ -247,7 +247,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
       if {$pending_latch ne ""} {
         set gate_net [[$pending_latch findITerm GATE_N] getNet]
         set tie [net_source [[$pending_latch findITerm RESET_B] getNet]]
-        # the tree builder can hang the latch and its source flop on different
+        # the clock distribution can hang the latch and its source flop on different
         # leaves of the same tree, so the latch needs that tree, not that net
         if {[clock_origin $gate_net] ne $source_clock} {
           fail "chain $chain: [plain_name $pending_latch] is not gated by the clock of [plain_name $previous]"

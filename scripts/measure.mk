@@ -4,11 +4,12 @@ MEASURE_OUT ?= build/measure
 MEASURE_THREADS ?= 3
 MEASURE_OPENROAD = openroad -no_init -threads $(MEASURE_THREADS) -exit
 
-# latest database past the clock tree, and past placement for utilization
-MEASURE_ODB ?= $(firstword $(wildcard $(MEASURE_FINAL) $(addprefix $(MEASURE_RESULTS)/,5_route.odb 4_cts.odb)) \
-  $(MEASURE_FINAL))
-MEASURE_PLACED_ODB ?= $(firstword $(wildcard $(MEASURE_FINAL) $(addprefix $(MEASURE_RESULTS)/,5_route.odb 4_cts.odb \
-  3_place.odb)) $(MEASURE_FINAL))
+# newest database past the clock tree, and past placement for utilization: a
+# final database left from an earlier run is not taken over a newer routed one
+measure_newest = $(or $(if $(wildcard $(1)),$(firstword $(shell ls -t $(wildcard $(1))))),$(MEASURE_FINAL))
+MEASURE_ODB ?= $(call measure_newest,$(MEASURE_FINAL) $(addprefix $(MEASURE_RESULTS)/,5_route.odb 4_cts.odb))
+MEASURE_PLACED_ODB ?= $(call measure_newest,$(MEASURE_FINAL) \
+  $(addprefix $(MEASURE_RESULTS)/,5_route.odb 4_cts.odb 3_place.odb))
 
 .PHONY: reset-x clock-tree hold-buffers utilization shift-ir
 

@@ -111,8 +111,8 @@ global_route -start_incremental
 
 # clock sinks over the slew limit
 # A few tree nets reach sinks on both sides of an SRAM row, and their routed
-# wires, which climb through the gaps between the SRAMs, are far longer than
-# the tree builder's estimate.  The sinks over the limit take a buffer of
+# wires, which climb through the gaps between the SRAMs, can be longer than
+# the distribution script's placement estimate.  The sinks over the limit take a buffer of
 # their own at their centre, fed from the same net.
 if {"clock" in $steps} {
   set limit $::env(ECO_CLOCK_SLEW)

@@ -3,7 +3,9 @@ create_clock -name core_clk -period 9.765625 [get_ports core_clk]
 
 # mac_div and mac_clk
 # The divider is created on the test mux output, a gate after its register,
-# because a clock on the register's own output stops the tree builder.
+# where its sinks' branch starts in every mode.  (A clock on the register's own
+# output also stopped the flow's tree builder, which the clock distribution
+# script now stands in for.)
 create_generated_clock -name mac_div -divide_by 2 -source [get_ports core_clk] \
   [get_pins u_core/u_clock_reset/u_mux_mac/u_cell/X]
 # forwarded on its own pad, so the MAC bus is timed against the pin
