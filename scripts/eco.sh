@@ -22,7 +22,11 @@ mkdir -p "$work"
 # where the routed clock tree spreads its sinks by over a nanosecond, had cost
 # func and test-mode setup (-0.59 and -1.54 ns on run 12 after round 10).
 # Round 11 also buffers long nets over the slew limits (eco.tcl, step
-# electrical).
+# electrical).  Round 12 puts delay cells in front of the output pads whose hold
+# misses at the fast corner (eco.tcl, step ports), which repair_timing cannot
+# mend; the MAC bus's nets are routed again in rounds 7 and 10 and the
+# test-mode rounds leave them alone, so they are judged once, in the last func
+# round at the fast corner.
 # ECO_FROM=N starts at round N, with IN the database that round N-1 wrote.
 # name  sdc  corners  steps  setup_margin  hold_margin
 rounds=(
@@ -37,7 +41,7 @@ rounds=(
   "9_func_fast flow/sdc/func.sdc fast hold 0.0 0.05"
   "10_route flow/sdc/func.sdc slow route 0.0 0.0"
   "11_func_slow flow/sdc/func.sdc slow design,electrical,setup,hold 0.1 0.05"
-  "12_func_fast flow/sdc/func.sdc fast hold 0.0 0.05"
+  "12_func_fast flow/sdc/func.sdc fast ports,hold 0.0 0.05"
   "13_shift_slow flow/sdc/shift.sdc slow setup,hold 0.1 0.05"
   "14_shift_fast flow/sdc/shift.sdc fast hold 0.0 0.05"
   "15_capture_slow flow/sdc/capture.sdc slow setup,hold 0.1 0.05"
@@ -57,6 +61,7 @@ for round in "${rounds[@]}"; do
   ECO_IN=$current ECO_OUT=$next ECO_SDC=$sdc ECO_CORNERS=${corners//,/ } ECO_STEPS=${steps//,/ } \
     ECO_SETUP_MARGIN=$setup_margin ECO_HOLD_MARGIN=$hold_margin ECO_THREADS=$threads \
     ECO_LIB_DIR=${ECO_LIB_DIR:?} ECO_SLEW_LIMIT=${ECO_SLEW_LIMIT:-1.8} ECO_MACRO_SLEW_LIMIT=${ECO_MACRO_SLEW_LIMIT:-0.45} ECO_CLOCK_SLEW=${ECO_CLOCK_SLEW:-0.18} \
+    ECO_PORT_SETUP_KEEP=${ECO_PORT_SETUP_KEEP:-3.0} \
     openroad -no_init -threads "$threads" -exit -log "$logs/eco_$name.log" flow/scripts/eco.tcl >/dev/null
   grep -E 'FLW-09(4[0-9]|5[0-3])' "$logs/eco_$name.log"
   test -s "$next"

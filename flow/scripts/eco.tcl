@@ -11,10 +11,12 @@
 # ECO_CORNERS       slow, fast or both: the divided clock mac_div takes the
 #                   slow corner's latency at the fast one when both are loaded,
 #                   so func is repaired one corner at a time
-# ECO_STEPS         any of clock design electrical setup hold, or route
+# ECO_STEPS         any of clock design electrical ports setup hold, or route
 # ECO_CLOCK_SLEW    the clock-sink slew, in ns at the loaded corner, above
 #                   which sinks take a buffer of their own
 # ECO_SETUP_MARGIN, ECO_HOLD_MARGIN  in ns
+# ECO_PORT_SETUP_KEEP  setup slack, in ns, that an output keeps when the ports
+#                   step puts a delay cell in front of its pad
 # ECO_LIB_DIR       the flow's run-time SRAM views
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -217,6 +219,72 @@ if {"electrical" in $steps} {
     incr buffered
   }
   utl::info FLW 953 "$buffered long nets buffered at their drivers"
+}
+
+# hold at the output pads
+# repair_timing cannot mend hold at an output port: the endpoint's net runs
+# from the pad's bond-pad pin to the port and takes no buffer, so it reports
+# RSZ-0064 with no cell inserted.  In run 15 that left the MAC bus at
+# -0.152 ns at the fast corner in func, where the forwarded mac_clk rises
+# through its pad about 0.5 ns slower than a data bit falls through its own.
+# Each output whose hold slack is below the margin takes delay cells in front
+# of its pad's c2p pin, one at a time up to three, while its setup slack at the
+# loaded corner stays above ECO_PORT_SETUP_KEEP ns.
+if {"ports" in $steps} {
+  set margin $::env(ECO_HOLD_MARGIN)
+  set keep $::env(ECO_PORT_SETUP_KEEP)
+  set micron [$block getDbUnitsPerMicron]
+  set inserted 0
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    set pad {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isPad]} {
+        set pad [$iterm getInst]
+      }
+    }
+    if {$pad eq {} || [$pad findITerm c2p] eq "NULL"} {
+      continue
+    }
+    for {set cells 0} {$cells < 3} {incr cells} {
+      # each search frees the paths of the one before, so each slack is read at once
+      set hold [find_timing_paths -to $port -path_delay min]
+      if {[llength $hold] == 0} {
+        break
+      }
+      set hold_slack [get_property [lindex $hold 0] slack]
+      set setup [find_timing_paths -to $port -path_delay max]
+      if {[llength $setup] == 0} {
+        break
+      }
+      set setup_slack [get_property [lindex $setup 0] slack]
+      if {$hold_slack >= $margin} {
+        break
+      }
+      if {$setup_slack < $keep} {
+        utl::warn FLW 947 "$name: hold [format %.3f $hold_slack] ns, but setup [format %.3f $setup_slack] ns\
+          leaves no room for a delay cell"
+        break
+      }
+      # at the core edge nearest the pad's c2p pin
+      set c2p [$pad findITerm c2p]
+      lassign [$c2p getAvgXY] ok x y
+      set core [$block getCoreArea]
+      set edge [expr {10 * $micron}]
+      set x [expr {min(max($x, [$core xMin] + $edge), [$core xMax] - $edge) / double($micron)}]
+      set y [expr {min(max($y, [$core yMin] + $edge), [$core yMax] - $edge) / double($micron)}]
+      insert_buffer -load_pins [list "[$pad getName]/c2p"] \
+        -buffer_cell sg13g2_dlygate4sd3_1 -location [list $x $y] \
+        -buffer_name port_hold_$inserted -net_name port_hold_net_$inserted
+      utl::info FLW 946 "$name: hold [format %.3f $hold_slack] ns takes a delay cell before [$pad getName]"
+      incr inserted
+    }
+    if {$cells > 0 && [info exists hold_slack] && $hold_slack >= $margin} {
+      utl::info FLW 949 "$name: hold [format %.3f $hold_slack] ns with $cells delay cells"
+    }
+  }
+  utl::info FLW 948 "$inserted delay cells before output pads"
 }
 
 if {"setup" in $steps || "hold" in $steps} {
