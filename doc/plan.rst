@@ -804,41 +804,53 @@ row.
 
 .. list-table:: Insertion budget at the slow corner, after routing, with sign-off's extraction
    :header-rows: 1
-   :widths: 28 42 15 15
+   :widths: 24 36 14 13 13
 
    * - Segment
      - Stages
      - Budget (ns)
      - Run 12b (ns)
+     - Run 16 (ns)
    * - Pad
      - Board driver into the ``core_clk`` pad, pad input
      - 0.45
      - 0.44
+     - 0.43
    * - Trunk
      - Four or five ``sg13g2_buf_16``, about 2.8 mm
      - 0.85
      - 0.87 (six stages)
+     - 0.63
    * - Gate
      - ``sg13g2_lgcp_1`` and the group root
      - 0.45
      - 0.41
+     - 0.43
    * - Band branch
      - Two repeaters and the feed, up to 1.4 mm
      - 0.75
      - (no such stage)
+     - 0.50
    * - Leaf tree
      - L2 and L1, wire to the sinks
      - 0.65
      - 1.40 (nine tree levels)
+     - 0.41
    * - Total
      -
      - 3.15 of the specification's 3.5
      - 4.57 (latest sink)
+     - 2.41 (latest sink)
 
 The run 12b column is read from a slow-corner path to a channel 0 register of that run, where
-a ``sg13g2_buf_16`` stage takes 0.13 to 0.17 ns. The structure has eleven cells from the pad
+a ``sg13g2_buf_16`` stage takes 0.13 to 0.17 ns. The run 16 column is read from the slow-corner
+clock path, without derates, to the latest ``core_clk`` sink of the final database
+(``u_core/u_channel_3/u_bank_2/capture[22]``, south channel, east feed of group 3), with the
+routed wires extracted as ``make clock-tree`` extracts them. The structure has eleven cells from the pad
 to a sink (pad, four trunk buffers, gate, group root, two repeaters, feed, L2, L1). Placed and
-routed globally, without derates, it reaches its sinks at 2.1 to 2.5 ns (run 13, estimate). The skew budget is 0.45 ns of the
+routed globally, without derates, it reaches its sinks at 2.1 to 2.5 ns (run 13, estimate);
+routed and extracted, the ``core_clk`` sinks lie at 2.080 to 2.407 ns, a skew of 0.327 ns
+(run 16, ``make clock-tree``). The skew budget is 0.45 ns of the
 specification's 0.6 ns: 0.15 ns between branches, whose routes range from 0.3 to 1.4 mm
 over the same three stages, 0.2 ns within the leaf trees, whose clusters and SRAM pin loads
 differ, and 0.1 ns for the stand-in buffer at the ungated root and the test muxes. Each
