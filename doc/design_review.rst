@@ -9,7 +9,10 @@ from the review of the changed plan. Test names are those of the testbench (Gavd
 specification, section Verification). Rows CR-1 onwards come from the review of the
 revised clock distribution (Gavdos-DFR specification, section Clock distribution): CR-1 and
 CR-2 from the review of the revised plan, CR-3 to CR-11 from trials of the distribution
-script on the placed database of run 12b before it was built in the new floorplan.
+script on the placed database of run 12b before it was built in the new floorplan, and CR-12
+from the repair rounds of run 15. Figures of run 16 are from its final database (runs 15 and
+16, record in ``runs/``); those that this table gives for run 16 before that run's whole
+sign-off had ended were read on run 15b, whose final database is the same.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +198,10 @@ script on the placed database of run 12b before it was built in the new floorpla
        global routing in run 13 the first build put the ``mac_div`` registers 0.35 ns late
        and group 3 0.34 ns late; after the fix (divider and mux beside the gate) they sit
        at 2.380 to 2.418 ns among feeds of 2.232 to 2.491 ns (Run 13: the clock
-       distribution built by script). The whole run of the final database is still to
-       come.
+       distribution built by script). Run 16, routed and extracted: the divider at 1.289 ns,
+       1.021 ns ahead of its sinks; the ``mac_div`` sinks inside the ``core_clk`` set of
+       2.080 to 2.407 ns; ``scan_g3`` 0.223 ns in shift; sign-off hold in shift and capture
+       passes at every corner.
    * - CR-2
      - One gate per band cannot cover a 2.736 mm channel from one point: its net would
        cross the channel and leave the far end some 0.5 ns late. Replicated gates, if
@@ -206,8 +211,9 @@ script on the placed database of run 12b before it was built in the new floorpla
        branch to each feed point of the group, so that one branch crosses a row at each
        gap for each group that has sinks beyond it. No gate is replicated.
      - ``make clock-tree`` per group in shift and capture (run 13 at the tree stage,
-       0.035 to 0.204 ns). The shift simulation and sign-off hold in both test modes on a
-       final database with this distribution are still to come.
+       0.035 to 0.204 ns; run 16 routed and extracted, 0.223 to 0.378 ns). Sign-off hold in
+       shift and capture at every corner and the shift simulation pass on the final
+       database of run 16.
    * - CR-3
      - ``scripts/clock_tree.tcl`` loaded the placement estimate before it propagated the
        clocks, and the estimate then gave clock nets no wire. The tree-stage judgement timed
@@ -222,14 +228,15 @@ script on the placed database of run 12b before it was built in the new floorpla
      - Serious
      - Gaps of 91 um in the new floorplan. No reserve of tracks is made.
      - Global route of the placed database of run 13: all eight gap hops 460 to 482 um.
-       The detailed routes of the final database are still to be read.
+       Detailed routes of run 15 (the same routed database as run 16): all 16 branch segments
+       through the gaps 460.6 to 469.1 um for 453.6 to 461.2 um between their pins.
    * - CR-5
      - Centre branches are 0.22 to 0.44 mm long and channel branches 1.35 to 1.37 mm over
        the same three stages, so channel feeds arrive up to 0.2 ns after centre feeds.
      - Costs margin
      - None yet. The difference stays inside the 0.45 ns skew budget.
-     - ``make clock-tree``: 0.298 ns on global routes (run 13); sign-off's extraction of
-       the final database
+     - ``make clock-tree``: 0.298 ns on global routes (run 13); 0.327 ns on the extracted
+       final database of run 16
    * - CR-6
      - ``irq`` is timed against the ``core_clk`` pin through a pad that takes 4.77 ns into
        10 pF at the slow corner. Its slack falls one for one with the register's clock
@@ -237,14 +244,16 @@ script on the placed database of run 12b before it was built in the new floorpla
      - Serious at the budget
      - The built structure clocks the register at about 2.4 ns (run 13, estimate), with no
        useful skew.
-     - Sign-off setup at the slow corner to ``irq`` on the final database
+     - Sign-off output setup at the slow corner to ``irq``: +0.731 ns on run 16, the register
+       clocked at 2.189 ns
    * - CR-7
      - The ``mac_clk`` repeater chain started on ``clock_mac``, and the leaf tree took its
        first buffer as a sink, which loaded one ``mac_div`` leaf with 0.152 pF and put
        ``mac_clk`` behind L2 and L1.
      - Serious for clock slew
      - The chain's first buffer stays on the mux output alone.
-     - Sign-off clocks check (slew at the typical corner) on the final database
+     - Sign-off clocks check on run 16: clock slew at most 105 ps at the typical corner
+       (limit 150 ps)
    * - CR-8
      - The divider is clocked 0.9 to 1.2 ns ahead of the other group 3 flops and its scan
        successor misses shift hold by 0.106 ns at the fast corner before repair. The
@@ -252,8 +261,9 @@ script on the placed database of run 12b before it was built in the new floorpla
      - Minor
      - Hold repair of the shift rounds. The check now asks for a lead of 0.4 to 1.4 ns
        over its sinks.
-     - ``make clock-tree`` divider row (1.014 ns on global routes, run 13), sign-off hold
-       in shift on the final database, shift simulation
+     - ``make clock-tree`` divider row (1.014 ns on global routes, run 13; 1.021 ns on run
+       16), sign-off hold in shift on run 16 (passes at every corner), shift simulation on
+       run 16 (no bit error)
    * - CR-9
      - The trunk's first repeater fell on the north row's first SRAM under the pad and
        was legalized 116 um away; the ``spi_sclk`` and ``mac_clk`` chains each had a
@@ -276,3 +286,14 @@ script on the placed database of run 12b before it was built in the new floorpla
      - Every tree net and gate output is checked against 8 loads, and messages are
        numbered FLW 960 to 965. The trunk's corner stays an assumption of the plan.
      - The script's fanout error
+   * - CR-12
+     - The forwarded ``mac_clk`` and a MAC data bit leave ``mac_div`` within 0.3 ns of each
+       other, and the 16 mA pad rises 0.48 ns slower than it falls into 10 pF, so a falling
+       bit reaches its pin before the clock edge that launched it. With the one delay cell
+       of the tree stage, 12 outputs missed hold at the fast corner by up to 0.152 ns, and
+       ``repair_timing`` inserted nothing for them (run 15).
+     - Serious
+     - The repair step ``ports`` puts a delay cell in front of the pad of each output below
+       the hold margin, in round 12.
+     - Sign-off output hold in func at every corner on run 16 (worst +0.050 ns at the fast
+       corner)
