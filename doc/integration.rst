@@ -210,9 +210,9 @@ match the SPEF and SDC names.
 Abstract
 --------
 
-``gavdos_dfr.lef`` is a CLASS BLOCK macro of the die's outline, 3,436 by 3,436 µm (3,450 µm in run 12b). Each signal port has one pin on
+``gavdos_dfr.lef`` is a CLASS BLOCK macro of the die's outline, 3,436 by 3,436 µm. Each signal port has one pin on
 its bond pad, and each supply port has one PORT on each of its bond pads. The pins are the
-70 µm squares of the pads' top layer, TopMetal2, and each of the 75 pin rectangles of run 12b
+70 µm squares of the pads' top layer, TopMetal2, and each of the 75 pin rectangles of run 16
 coincides with a bond pad. The supply pins carry ``USE POWER`` or ``USE GROUND`` with
 ``DIRECTION INPUT``, as the database holds them. The obstructions cover the shapes on Metal1 to
 TopMetal2, written without the tool's bloat options.
@@ -278,7 +278,8 @@ its bound into the reset synchronizers. Besides their ``dmd_clk`` arcs, ``dmd_da
 pins, which ``func`` never samples and bounds by one ``dmd_clk`` period. ``test_mode`` and
 ``scan_en`` are held at 0 and have no arcs.
 
-Note the following when the models are used:
+Note the following when the models are used (the figures in this list are from run 12b's
+models, whose ``irq`` arc was 0.5 ns longer than run 16's):
 
 - The arcs start at an ideal edge at the pin. At the slow corner, the sign-off driver
   ``sg13g2_buf_4`` makes the ``irq`` clock-to-output 0.31 ns later in the flat analysis.
@@ -324,37 +325,35 @@ own result line.
        clocks propagated and asynchronous, zero input and output delays and 10 pF loads.
        Fails unless ``irq`` has its clock-to-output arc.
 
-The figures below are a development readback of run 12b's database and layout. The release
-run regenerates the views and their readback. The constraints were those committed after
-run 12b, in which ``rst_n`` is bounded into the reset synchronizers in ``func`` and is a
-constant in ``shift`` and ``capture``.
+The figures below are the readback of run 16's final database and layout, the database of
+release 1.0 (``make views`` with ``VIEWS_FINAL`` set to that run's ``eco`` folder).
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - View
-     - Run 12b
+     - Run 16
    * - Layout
-     - Top cell ``gavdos_dfr`` alone, 261 cells, 57 layers, bounding box 0 to 3450 µm in x
+     - Top cell ``gavdos_dfr`` alone, 247 cells, 57 layers, bounding box 0 to 3436 µm in x
        and y, 24 seal ring shapes, fill on nine layers
    * - Abstract
-     - 3450 by 3450 µm, 51 pins on TopMetal2: 21 signal inputs, 26 outputs, ``VDD`` and
-       ``VSS`` on 5 pads each, ``IOVDD`` and ``IOVSS`` on 9 pads each, and 17,183
+     - 3436 by 3436 µm, 51 pins on TopMetal2: 21 signal inputs, 26 outputs, ``VDD`` and
+       ``VSS`` on 5 pads each, ``IOVDD`` and ``IOVSS`` on 9 pads each, and 14,572
        obstruction rectangles on Metal1 to TopMetal2
    * - ``gavdos_dfr.v``
-     - 40,137 instances of 57 cells, all with Liberty. 338 drivers without parasitics: 21
-       input ports, 26 output pads, 291 dummy loads
+     - 38,355 instances of 57 cells, all with Liberty. 47 drivers without parasitics: 21
+       input ports and 26 output pads
    * - ``gavdos_dfr.pg.v``
-     - 308,651 instances of 69 cells, 350 of them without Liberty (75 bond pads, 4 corners,
-       271 pad fillers). 342 drivers without parasitics, the four supply ports added
+     - 305,074 instances of 69 cells, 342 of them without Liberty (75 bond pads, 4 corners,
+       263 pad fillers). 51 drivers without parasitics, the four supply ports added
    * - SPEF
-     - 40,101 nets, 727.040 pF at the slow corner, 649.143 pF typical, 571.246 pF fast. Each
-       file equals sign-off's SPEF of run 12b net by net, and the files differ only in their
-       date line
+     - 38,603 nets, 671.124 pF at the slow corner, 599.218 pF typical, 527.311 pF fast. Each
+       file equals sign-off's SPEF of run 16 net by net (``make views-spef-check``), and the
+       files differ only in their date line
    * - Models
-     - 78 arc sets each. ``irq`` at 10 pF, from ``core_clk``: 7.204 to 7.543 ns slow,
-       4.346 to 4.768 ns typical, 2.953 to 3.358 ns fast
+     - 78 arc sets each. ``irq`` at 10 pF, from ``core_clk``: 6.743 to 7.067 ns slow,
+       4.034 to 4.441 ns typical, 2.721 to 3.113 ns fast
 
 Timing of ``gavdos_dfr.v`` with the SDC and SPEF views, worst slack in ns. The max column
 takes setup, recovery and path-delay checks together, the min column hold and removal.
@@ -370,56 +369,53 @@ takes setup, recovery and path-delay checks together, the min column hold and re
      - Min
    * - func
      - slow
-     - -1.386
-     - -11.589
-     - 0.052
+     - 0.264
+     - 0
+     - 0.156
    * - func
      - typical
-     - 2.237
+     - 3.611
      - 0
-     - 0.045
+     - 0.095
    * - func
      - fast
-     - 4.250
-     - 0
-     - 0.052
-   * - shift
-     - slow
-     - 0.492
-     - 0
-     - 0.237
-   * - shift
-     - typical
-     - 2.784
-     - 0
-     - 0.132
-   * - shift
-     - fast
-     - 3.805
-     - 0
-     - 0.052
-   * - capture
-     - slow
-     - 0.838
-     - 0
-     - 0.237
-   * - capture
-     - typical
-     - 2.784
-     - 0
-     - 0.132
-   * - capture
-     - fast
-     - 3.805
+     - 5.074
      - 0
      - 0.050
+   * - shift
+     - slow
+     - 0.325
+     - 0
+     - 0.363
+   * - shift
+     - typical
+     - 2.443
+     - 0
+     - 0.206
+   * - shift
+     - fast
+     - 3.545
+     - 0
+     - 0.073
+   * - capture
+     - slow
+     - 0.325
+     - 0
+     - 0.344
+   * - capture
+     - typical
+     - 2.443
+     - 0
+     - 0.193
+   * - capture
+     - fast
+     - 3.545
+     - 0
+     - 0.073
 
-The func slow figure is the path from ``rst_n`` into the reset synchronizers, which run 12b
-padded with delay cells and which the current constraints bound to one core period. In
-``func`` these agree with sign-off's figures of run 12b within 4 ps at every corner. The
-``shift`` and ``capture`` figures differ from sign-off's (-1.638 ns recovery at the slow
-corner), whose constraints still timed the path from ``rst_n`` in those modes. The ``gavdos_dfr.pg.v``
-readback gives the same ``func`` slacks at the slow corner.
+These equal sign-off's worst setup and hold of run 16 in every mode at every corner, to the
+rounding of the readback. The ``gavdos_dfr.pg.v`` readback gives the same ``func`` slacks at
+the slow corner.
 
 The readback does not check everything. The layout was not run through DRC or LVS, which
 sign-off does on its own files, and neither netlist was compared with sign-off's netlist or

@@ -5,7 +5,7 @@ Gavdos-DFR scan specification
 Gavdos-DFR has full scan with mux-D scan flops (``sg13g2_sdfrbpq_1``, sized up to
 ``sg13g2_sdfrbpq_2`` where repair needs it). Every flip-flop is a scan flop except the
 two-bit phase counter, the scan-state register and the first stages of the synchronizers
-(``stage1``), which makes 21 flops in the final database of run 12b. The scan flops form eight
+(``stage1``), which makes 21 flops in the final database of run 16. The scan flops form eight
 chains, two in each of the four scan groups, and a group is the set of flops clocked by one
 group clock gate (``u_core/u_clock_reset/u_gate_<g>/u_cell``), directly or through one of the
 test clock muxes. The flops are swapped for scan flops after the floorplan, and the chains are
@@ -183,8 +183,8 @@ cycle are numbered 1 to 4, and edge 4 also starts the next cycle.
      - None
 
 Each input changes once a tester cycle, 0 to 4 ns after the ``core_clk`` edge that starts the
-cycle at the pin (2 ns in the shift simulation). A group clock reaches its flops 2.4 to 4.6 ns
-after the ``core_clk`` pin edge at the slow corner (run 12b, ``make clock-tree``), later than
+cycle at the pin (2 ns in the shift simulation). A group clock reaches its flops 2.1 to 2.5 ns
+after the ``core_clk`` pin edge at the slow corner (run 16, ``make clock-tree``), later than
 an input that changes right after that edge. The scan inputs and the functional inputs that
 capture samples therefore carry hold delay in front of their first flops, which the repair
 rounds insert against the shift and capture constraints.
@@ -198,7 +198,7 @@ outputs), which the constraints do not cover and which applies to the zero-delay
 only.
 
 The scan-state register samples ``scan_en`` at edge 4 of every cycle and sets the state of the
-next cycle. One pattern takes N + 3 tester cycles, N being the longest chain (731 in run 12b).
+next cycle. One pattern takes N + 3 tester cycles, N being the longest chain (731 in run 16).
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +234,7 @@ the N shifts of a load, position p of a chain (counted from the scan input) hold
 applied in shift N + 1 - p. In the unload, the strobe of shift j shows position L + 1 - j of a
 chain of length L, and for a chain shorter than N the last N - L strobes show bits of the new
 load. Each group has at least a whole tester cycle (39 ns) between its last shift and the
-capture and between the capture and its first shift. A pattern of run 12b takes 734 tester
+capture and between the capture and its first shift. A pattern of run 16 takes 734 tester
 cycles, or 28.7 us.
 
 ``A_DOUT`` is not defined in test mode because the macros are disabled. The 768 capture
@@ -273,7 +273,7 @@ every rising ``core_clk`` edge of the protocol. The kit's models have zero delay
 script gives the flop and latch outputs 0.1 ns in a copy of the models. Without that, a flop
 behind a deeper clock branch would sample the new value of its neighbour.
 
-.. list-table:: Results on the final database of run 12b
+.. list-table:: Results on the final database of run 16
    :header-rows: 1
    :widths: 26 74
 
@@ -283,8 +283,5 @@ behind a deeper clock branch would sample the new value of its neighbour.
      - Passed. 8 chains of 730 and 731 flops, groups within 0.05% of a quarter.
    * - Shift simulation
      - Passed. 2,198 tester cycles (85.8 us), reset, flush, load and capture of 5,843 bits
-       each with no bit, pulse or SRAM-enable error, 768 capture bits masked as unknown.
-   * - Shift simulation with the ``rst_n`` check
-     - Passed, with the same figures and no reset error. Run 12b itself ran the bench
-       before the ``rst_n`` check was added, so this figure comes from a later run of the
-       bench on the same database.
+       each with no bit, pulse, SRAM-enable or ``rst_n`` error, 768 capture bits masked as
+       unknown.

@@ -112,3 +112,30 @@ Runs
      - LVS and DRC pass
      - 730,229 (51.6% with SRAMs)
      - 008_clean_checkout
+   * - Run 13, the clock distribution built by script, 3,436 um die (development, bb38901 and c6cdda4)
+     - global routing
+     - +0.088 (flow constraints, after the global-route repair)
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 009_clock_distribution
+   * - Run 15, ``make signoff`` from a clean checkout at 4b2b004
+     - repair round 17 (stopped)
+     - +0.157 (func, slow, before round 11)
+     - n/a
+     - -0.152 (MAC bus outputs, func, fast)
+     - 0
+     - 0 router violations after detailed routing
+     - n/a
+     - 010_closure_run
+   * - Run 15b, run 15's round 11 database through rounds 12 to 17 of df5e635
+     - GDS, sign-off's timing, layout, logic and deck checks
+     - +0.264 (func, slow)
+     - 0
+     - +0.050 (MAC bus output, func, fast)
+     - 0
+     - LVS and DRC pass
+     - 675,196 (51.4% with SRAMs)
+     - 010_closure_run
