@@ -245,7 +245,7 @@ Busy rises at the fourth core edge after the 32nd SCLK rise of the start write (
 synchronizer stages, the start register and the sequencer), or at the fifth when the request
 toggle misses the first edge. ``irq`` rises two core cycles after done is set. From the start
 write to ``irq`` a full-range run therefore takes 30,738 core cycles, which is the figure that
-the full-range simulation of run 12b reports.
+the full-range simulation of run 16 reports.
 
 
 Failures
@@ -277,7 +277,7 @@ Verification
      - Rows 0 to 15, twice, with a start refused while the channels run, a full-range start
        aborted, and a restart. Signatures compared with the reference model.
    * - ``make bist-sim``
-     - Final netlist of run 12b
+     - Final netlist of run 16
      - Rows 0 to 1023. All four signatures 0xC59FA41588346652, equal to the reference model.
        Each of the 12 macros saw 5,120 reads and 5,120 writes, no functional access and no
        ``A_BIST_EN`` change next to an access. 30,738 core cycles from the start write to

@@ -10,9 +10,8 @@ specification, section Verification). Rows CR-1 onwards come from the review of 
 revised clock distribution (Gavdos-DFR specification, section Clock distribution): CR-1 and
 CR-2 from the review of the revised plan, CR-3 to CR-11 from trials of the distribution
 script on the placed database of run 12b before it was built in the new floorplan, and CR-12
-from the repair rounds of run 15. Figures of run 16 are from its final database (runs 15 and
-16, record in ``runs/``); those that this table gives for run 16 before that run's whole
-sign-off had ended were read on run 15b, whose final database is the same.
+from the repair rounds of run 15. Figures of run 16 are from its final database and its
+whole ``make signoff`` (record of runs 15 and 16 in ``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +86,7 @@ sign-off had ended were read on run 15b, whose final database is the same.
      - ``scan_en`` is registered at a shift-cycle boundary, and the gates stay closed for a
        whole shift cycle on each side of capture. The flow constraints leave ``scan_en``
        free, and the enable tree is timed as a ``core_clk`` path.
-     - Shift and capture simulation (``scripts/shift_sim``, on the final netlist of run 12b:
+     - Shift and capture simulation (``scripts/shift_sim``, on the final netlist of run 16:
        no bit error), flow timing of the scan-enable tree
    * - DR-8
      - With the SRAM clock pins 0.5 ns early, only 0.1 ns of the 0.6 ns skew target is left
@@ -97,9 +96,10 @@ sign-off had ended were read on run 15b, whose final database is the same.
      - Serious
      - SRAM clock pins are balanced with the flops. The SRAM input hold (about 1.05 ns) is
        met with delay cells at the macro, budgeted at 2 to 4% of the cell area.
-     - Sign-off timing with hold in every mode at every corner (run 12b, whole run: hold
-       passes), insertion and skew script (``make clock-tree``) and hold-buffer area
-       script (``make hold-buffers``, 6.69% in run 12b)
+     - Sign-off timing with hold in every mode at every corner (run 16, whole run: hold
+       passes, worst +0.050 ns), insertion and skew script (``make clock-tree``, SRAM clock
+       pins included: 0.327 ns in run 16) and hold-buffer area script (``make hold-buffers``,
+       4.48% in run 16)
    * - DR-9
      - The drain capacity is 2.5 times the input, so the drain is busy about 40% of the
        run. SRAM reads alone add about 2.8 mW at full drain, and the peak current is at
@@ -108,8 +108,8 @@ sign-off had ended were read on run 15b, whose final database is the same.
      - Serious
      - The workload run has a full-drain window, in which each channel has a frame
        waiting, and prints its start and end. The power analysis uses that window.
-     - ``workload`` (window figures), sign-off IR on the window (run 12b, whole run: 0.39%
-       VDD and 0.37% VSS against 1.6%)
+     - ``workload`` (window figures), sign-off IR on the window (run 16, whole run: 0.30%
+       VDD and 0.24% VSS against 1.6%)
    * - DR-10
      - The SRAM forbids an access in the cycle before or after ``A_BIST_EN`` changes, and
        a write retiring next to the change or an abort in mid-element breaks this. In shift,

@@ -207,3 +207,101 @@ The latest sinks of ``scan_g0`` and the capture set are input FIFO registers on 
 ``dmd_clk`` test mux tree (CR-5 and the tree-stage note above). The hold and delay cells are
 1,851, 4.48% of the cell area, utilization is 51.4%, and the chain check and the shift
 simulation passed (2,198 tester cycles, no bit, pulse, SRAM-enable or reset error).
+
+Run 16: the whole run
+---------------------
+
+Run 16 is ``make signoff`` from a clean checkout at df5e635, uninterrupted, 133 minutes at
+eight threads (``NUM_CORES=8``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+   * - Synthesis to detailed placement
+     - 3
+   * - Clock distribution
+     - 1
+   * - Global routing, with its repair
+     - 15
+   * - Detailed routing
+     - 21
+   * - Repair rounds 1 to 17
+     - 40
+   * - Final stage, GDS, seal ring and fill
+     - 10
+   * - ``signoff run --record``
+     - 33
+   * - The project's own measurements
+     - 7
+
+Its round 11 database, final database (SHA-1 16e16d29), netlist and DEF are the same files as
+run 15b's. ``signoff run`` (build/signoff/gavdos_dfr of that clone):
+
+.. code-block:: text
+
+   PASS  design size structure crossings antenna bench grid macros placement parasitics
+         electrical slack corners constrained clocks exceptions sdc gatesim power routing
+         coverage ir equiv mutants rtl drc lvs goals
+   N/A   frozen rebuilt lock levels faults record
+   SIGNOFF PASS gavdos_dfr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``lock`` was not applicable because that clone had no copy of the locked limits beside it;
+``record`` wrote ``runs/signoff.csv`` and compared nothing. The main figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 16
+   * - Setup, worst
+     - +0.264 ns, func, slow (``u_walker/read_bank[1]`` to ``u_drain_arbiter/credit_ok``)
+   * - Hold, worst
+     - +0.050 ns, func, fast, at the ``mac_data[3]`` output
+   * - Recovery and removal, worst
+     - +2.438 ns (func, slow) and +0.249 ns (func, fast)
+   * - ``irq`` output setup
+     - +0.731 ns at the slow corner, the register clocked at 2.189 ns
+   * - Clock slew, port skew
+     - 105 ps at the typical corner; port skew 0.050 ns at ``core_clk``, 0.345 ns at
+       ``dmd_clk``, at most 0.181 ns at a scan group
+   * - Functional IR
+     - 0.30% VDD (3.25 mV), 0.24% VSS (2.61 mV); 64.8 mW at the slow corner over the
+       full-drain window
+   * - Cells, area, wire
+     - 38,268 placed cells, 0.675 mm² of cells, 51.4% with the SRAMs; 3.52 m of wire, none
+       on TopMetal1 or TopMetal2
+   * - Bench
+     - drain 500 words per 1,000 core cycles, 100% of lines and 98.7% of branches, 90% of
+       mutants in all and in control
+
+The project's own measurements, by ``scripts/signoff.sh`` on the same database, all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measurement
+     - Run 16
+   * - Scan chains
+     - 8 chains of 730 and 731 flops, groups within 0.05% of a quarter
+   * - Shift simulation
+     - 2,198 tester cycles, 5,843 bits reset, flushed, loaded and captured with no bit,
+       pulse, SRAM-enable or ``rst_n`` error
+   * - Four-state reset
+     - passes
+   * - Clock insertion and skew
+     - ``core_clk`` 2.080 to 2.407 ns, skew 0.327 ns; groups 0.223 to 0.378 ns
+   * - Hold buffers
+     - 1,851 delay cells, 4.48% of the cell area
+   * - Utilization
+     - 51.4%
+   * - Shift IR
+     - 1.31% VDD, 1.32% VSS at 1.25 times the worst core period of a random-fill shift
+   * - Full-range BIST
+     - all four signatures 0xC59FA41588346652, 30,738 core cycles
+
+After the run, ``make views``, ``make reports``, ``make pictures`` and ``make scan_chains``
+read its final database (``doc/integration.rst``, ``runs/reports/``, ``runs/layout.png``,
+``runs/clock_tree.png``, ``doc/scan_chains.rst``). A CI run of the same commit series
+(``.ci/run`` in a clean clone at 30870da, four threads) passed its seven steps in 12 minutes.

@@ -139,3 +139,12 @@ Runs
      - LVS and DRC pass
      - 675,196 (51.4% with SRAMs)
      - 010_closure_run
+   * - Run 16, ``make signoff`` from a clean checkout at df5e635
+     - GDS, whole sign-off (PASS), every own measurement passes
+     - +0.264 (func, slow)
+     - 0
+     - +0.050 (MAC bus output, func, fast)
+     - 0
+     - LVS and DRC pass
+     - 675,196 (51.4% with SRAMs)
+     - 010_closure_run
