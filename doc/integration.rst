@@ -8,6 +8,17 @@ specification. These notes cover what the board and the software must do around 
 the views that are handed over for integration.
 
 
+Release
+=======
+
+Release 1.0 is commit df5e635. Run 16, ``make signoff`` from a clean checkout at that
+commit, gave SIGNOFF PASS at ``gavdos_dfr`` with every one of the project's own measurements
+passing, and ``signoff run --release`` on the same checkout passed too (record of runs 15 and
+16 in ``runs/``). The views described below were built and read back from run 16's final
+database. Later commits add the run's record, reports, pictures and documents; none changes a
+file that the flow reads.
+
+
 Board
 =====
 

@@ -305,3 +305,20 @@ After the run, ``make views``, ``make reports``, ``make pictures`` and ``make sc
 read its final database (``doc/integration.rst``, ``runs/reports/``, ``runs/layout.png``,
 ``runs/clock_tree.png``, ``doc/scan_chains.rst``). A CI run of the same commit series
 (``.ci/run`` in a clean clone at 30870da, four threads) passed its seven steps in 12 minutes.
+
+Release run
+-----------
+
+``signoff run --release`` then ran in the same clone, with a copy of the locked limits beside
+it, after ``make signoff`` had renewed ``runs/signoff.csv`` (build/signoff/release of that
+clone, 32 minutes at 14 jobs):
+
+.. code-block:: text
+
+   PASS  lock design size structure bench crossings antenna grid macros placement parasitics
+         electrical slack corners constrained clocks exceptions sdc gatesim power routing
+         coverage ir equiv mutants rtl drc lvs goals record
+   N/A   frozen rebuilt levels faults
+   SIGNOFF PASS gavdos_dfr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal run 16's. Commit df5e635 is release 1.0.
