@@ -5,16 +5,20 @@
 #   REALIGN_PLAN    the patch written, for edit.tcl
 #   REALIGN_REPORT  the same for a reader
 # Every net of both cones is simulated on the same random leaf values, 2048
-# patterns a net.  A register whose D pin differs has a changed cone.  Its new
-# cone is then built back from the D pin, and wherever a new net equals a net
-# of the routed cones that net is reused and the walk stops, so only logic the
-# layout lacks is added.  The equivalence of the final netlist with the
-# resynthesized RTL is proved at sign-off, which covers any false match.
+# patterns a net.  A register whose D pin differs has a changed cone.  The
+# patch then gives new values to the inputs of gates that feed only changed
+# registers (a cut), taken from a routed net, a few gates of the resynthesized
+# cone, a product of two routed nets or a tie cell, whichever adds the fewest
+# cells.  A register that no cut mends gets a gate at its D pin, or else its new
+# cone.  The patch is checked on other patterns before it is written, and the
+# equivalence of the final netlist with the resynthesized RTL is proved at
+# sign-off.
 package require md5
 source eco/realign/cones.tcl
 
 set width 2048
 set mask [expr {(1 << $width) - 1}]
+set leaf_salt ""
 
 foreach lib $::env(REALIGN_LIBS) {
   read_liberty $lib
@@ -45,9 +49,9 @@ while {[gets $stream line] >= 0} {
 close $stream
 
 proc leaf_value {key polarity} {
-  global width mask leaf_values
+  global width mask leaf_values leaf_salt
   if {![info exists leaf_values($key)]} {
-    set leaf_values($key) [cone_leaf_value $key $width]
+    set leaf_values($key) [cone_leaf_value $key$leaf_salt $width]
   }
   return [expr {$polarity ? $mask ^ $leaf_values($key) : $leaf_values($key)}]
 }
@@ -90,7 +94,7 @@ proc old_value {net} {
   set source [cone_source $net]
   if {[lindex $source 0] eq "leaf"} {
     set value [leaf_value [lindex $source 1] [lindex $source 2]]
-    set old_source($name) [list leaf $value]
+    set old_source($name) [list leaf $value [lindex $source 1] [lindex $source 2]]
   } else {
     lassign $source kind inst pin
     set values {}
@@ -305,6 +309,23 @@ proc buffer_like {inst} {
   return 0
 }
 
+# fanout room of a routed net: the library's limit of 8 loads, less the loads
+# that it has and those that the patch has given it so far
+proc room {name} {
+  global planned block
+  set net [$block findNet $name]
+  set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+  if {[info exists planned($name)]} {
+    incr loads $planned($name)
+  }
+  return [expr {8 - $loads}]
+}
+
+proc take {name} {
+  global planned
+  incr planned($name)
+}
+
 proc reusable {value} {
   global old_by_value
   if {![info exists old_by_value($value)]} {
@@ -313,7 +334,7 @@ proc reusable {value} {
   set best ""
   foreach net $old_by_value($value) {
     lassign [cone_driver $net] kind object
-    if {$kind ne "iterm"} {
+    if {$kind ne "iterm" || [room [$net getName]] <= 0} {
       continue
     }
     if {![buffer_like [$object getInst]]} {
@@ -334,7 +355,8 @@ proc realize {net} {
   }
   set found [reusable [new_value $net]]
   if {$found ne ""} {
-    set result [list routed [$found getName]]
+    take [$found getName]
+    return [list routed [$found getName]]
   } elseif {[info exists new_leaf($net)]} {
     # a leaf whose routed net is in no compared cone, such as an inverted
     # register output that the layout's scan flops do not have
@@ -343,7 +365,9 @@ proc realize {net} {
       error "leaf $key of polarity $polarity has no routed net"
     }
     set register $routed([string range $key 6 end])
-    set result [list routed [[[$register findITerm Q] getNet] getName]]
+    set name [[[$register findITerm Q] getNet] getName]
+    take $name
+    return [list routed $name]
   } else {
     lassign $new_gate($net) inst master pin inputs
     set connections {}
@@ -405,7 +429,7 @@ proc realize_cost {net visited_name} {
   return $cost
 }
 
-proc cut_value {on off} {
+proc cut_value {on off need} {
   global mask old_values new_values
   if {$on == 0} {
     return [list 1 tie 0 0]
@@ -417,7 +441,7 @@ proc cut_value {on off} {
   foreach polarity {0 1} {
     foreach net [lsort [array names old_values]] {
       set value [expr {$polarity ? $mask ^ $old_values($net) : $old_values($net)}]
-      if {[fits $value $on $off]} {
+      if {[fits $value $on $off] && [room $net] >= ($polarity ? 1 : $need)} {
         return [list $polarity routed $net $polarity]
       }
     }
@@ -437,7 +461,7 @@ proc cut_value {on off} {
   }
   set covering {}
   foreach net [lsort [array names old_values]] {
-    if {($old_values($net) & $on) == $on} {
+    if {($old_values($net) & $on) == $on && [room $net] > 0} {
       lappend covering $net
     }
   }
@@ -455,7 +479,7 @@ proc cut_value {on off} {
 set priced {}
 foreach cut $cuts {
   lassign $cut pins opposite reached on off
-  set value [cut_value $on $off]
+  set value [cut_value $on $off [llength $pins]]
   if {$value eq ""} {
     continue
   }
@@ -484,9 +508,141 @@ proc cut_order {a b} {
   }
   return [expr {[lindex $b 1] - [lindex $a 1]}]
 }
+# The patch is checked on 65,536 new patterns, by simulating the edited cones
+# as the plan leaves them against the resynthesized ones.  A cut whose value
+# matched the first patterns by chance fails here, is set aside, and the
+# patch is made again without it.
+proc check_leaf {key polarity} {
+  global check_mask check_leaves
+  if {![info exists check_leaves($key)]} {
+    set check_leaves($key) [cone_leaf_value $key.check 65536]
+  }
+  return [expr {$polarity ? $check_mask ^ $check_leaves($key) : $check_leaves($key)}]
+}
+
+proc check_new {net} {
+  global check_new_memo new_leaf new_gate
+  if {[info exists check_new_memo($net)]} {
+    return $check_new_memo($net)
+  }
+  if {[info exists new_leaf($net)]} {
+    set value [check_leaf {*}$new_leaf($net)]
+  } else {
+    lassign $new_gate($net) inst master pin inputs
+    set values {}
+    foreach {input input_net} $inputs {
+      lappend values $input [check_new $input_net]
+    }
+    set value [check_gate $master $pin $values]
+  }
+  set check_new_memo($net) $value
+  return $value
+}
+
+proc check_gate {master pin values} {
+  global check_mask
+  set mask $check_mask
+  lassign [cone_function $master $pin] kind expression
+  array set in $values
+  return [expr $expression]
+}
+
+proc check_edited {name} {
+  global check_edited_memo check_pending old_source edited_pin
+  if {[info exists check_edited_memo($name)]} {
+    return $check_edited_memo($name)
+  }
+  if {[info exists check_pending($name)]} {
+    error "the patch closes a loop through $name"
+  }
+  set check_pending($name) 1
+  set source $old_source($name)
+  if {[lindex $source 0] eq "leaf"} {
+    set value [check_leaf [lindex $source 2] [lindex $source 3]]
+  } else {
+    lassign $source kind inst pin inputs
+    set gate [cone_name $inst]
+    set values {}
+    foreach {input input_net} $inputs {
+      if {[info exists edited_pin($gate:$input)]} {
+        lappend values $input [check_reference $edited_pin($gate:$input)]
+      } else {
+        lappend values $input [check_edited $input_net]
+      }
+    }
+    set value [check_gate [[$inst getMaster] getName] $pin $values]
+  }
+  set check_edited_memo($name) $value
+  return $value
+}
+
+proc check_reference {reference} {
+  global check_added_memo added_cell root_net
+  switch -- [lindex $reference 0] {
+    routed { return [check_edited [lindex $reference 1]] }
+    root { return [check_edited $root_net([lrange $reference 1 2])] }
+  }
+  set name [lindex $reference 1]
+  if {![info exists check_added_memo($name)]} {
+    lassign $added_cell($name) master pin connections
+    set values {}
+    foreach {input input_reference} $connections {
+      lappend values $input [check_reference $input_reference]
+    }
+    set check_added_memo($name) [check_gate $master $pin $values]
+  }
+  return $check_added_memo($name)
+}
+
+proc check_plan {} {
+  global plan added registers routed new_register edited_pin added_cell root_net \
+    check_new_memo check_edited_memo check_pending check_added_memo
+  array unset edited_pin
+  array unset added_cell
+  array unset root_net
+  array unset check_edited_memo
+  array unset check_pending
+  array unset check_added_memo
+  foreach item $added {
+    lassign $item name master pin connections
+    set added_cell($name) [list $master $pin $connections]
+    foreach {input reference} $connections {
+      if {[lindex $reference 0] eq "root"} {
+        set key [lrange $reference 1 2]
+        set root_net($key) [[[$routed([lindex $key 0]) findITerm [lindex $key 1]] getNet] getName]
+      }
+    }
+  }
+  foreach step $plan {
+    lassign $step - gate pin reference
+    set edited_pin($gate:$pin) $reference
+  }
+  set failed {}
+  foreach name $registers {
+    set data [[cone_data_pin $routed($name)] getNet]
+    if {[info exists edited_pin($name:D)]} {
+      set value [check_reference $edited_pin($name:D)]
+    } else {
+      set value [check_edited [$data getName]]
+    }
+    if {$value != [check_new $new_register($name)]} {
+      lappend failed $name
+    }
+  }
+  return $failed
+}
+set check_mask [expr {(1 << 65536) - 1}]
+
+set excluded {}
+for {set attempt 1} {1} {incr attempt} {
+array unset planned
+array unset realized
 set chosen {}
 set tied_registers {}
 foreach item [lsort -command cut_order $priced] {
+  if {[lsearch -exact $excluded $item] >= 0} {
+    continue
+  }
   set reached [lindex $item 2 2]
   set overlap 0
   foreach name $reached {
@@ -512,7 +668,7 @@ set serial 0
 # a cut's value as a reference
 # Tie cells are new and beside their gates: the layout's own tie cells all hold
 # lockup latches' resets, 110 to 310 um from these cones.
-proc value_reference {value first} {
+proc value_reference {value first count} {
   global added serial
   switch -- [lindex $value 1] {
     tie {
@@ -527,6 +683,9 @@ proc value_reference {value first} {
     }
     routed {
       set reference [list routed [lindex $value 2]]
+      for {set load 0} {$load < ([lindex $value 3] ? 1 : $count)} {incr load} {
+        take [lindex $value 2]
+      }
     }
     new {
       set reference [realize [lindex $value 2]]
@@ -535,6 +694,8 @@ proc value_reference {value first} {
       set name realign_$serial
       incr serial
       lassign [lindex $value 2] a b
+      take $a
+      take $b
       lappend added [list $name sg13g2_and2_1 X [list A [list routed $a] B [list routed $b]] $first]
       return [list new $name]
     }
@@ -551,7 +712,7 @@ proc value_reference {value first} {
 foreach item $chosen {
   lassign $item cost count cut value inverse
   lassign $cut pins opposite
-  set reference [value_reference $value [lindex $pins 0]]
+  set reference [value_reference $value [lindex $pins 0] [llength $pins]]
   foreach key $pins {
     lassign [split $key :] gate pin
     lappend plan [list connect $gate $pin $reference]
@@ -565,7 +726,7 @@ foreach item $chosen {
     lappend added [list $name sg13g2_inv_1 Y [list A $reference] [lindex $opposite 0]]
     set inverted [list new $name]
   } else {
-    set inverted [value_reference $inverse [lindex $opposite 0]]
+    set inverted [value_reference $inverse [lindex $opposite 0] [llength $opposite]]
   }
   foreach key $opposite {
     lassign [split $key :] gate pin
@@ -666,6 +827,23 @@ foreach name $rebuilt {
 
 set resolved $plan
 
+set failed [check_plan]
+puts "compare: patch $attempt fails [llength $failed] registers on the check patterns"
+if {[llength $failed] == 0} {
+  break
+}
+if {$attempt == 8} {
+  error "no patch passes the check patterns: $failed"
+}
+foreach item $chosen {
+  foreach name [lindex $item 2 2] {
+    if {[lsearch -exact $failed $name] >= 0 && [lsearch -exact $excluded $item] < 0} {
+      lappend excluded $item
+    }
+  }
+}
+}
+
 # nets whose pins change, and gates left without a load
 set unloaded {}
 array set gains {}
@@ -690,6 +868,16 @@ foreach item $added {
   }
 }
 set touched [lsort -unique [concat [array names gains] [array names losses]]]
+foreach name [array names gains] {
+  set net [$block findNet $name]
+  set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]] + [llength $gains($name)]}]
+  if {[info exists losses($name)]} {
+    incr loads -[llength $losses($name)]
+  }
+  if {$loads > 8} {
+    error "net $name would drive $loads loads, over the library's 8"
+  }
+}
 foreach name [array names losses] {
   set net [$block findNet $name]
   set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]] - [llength $losses($name)]}]
@@ -701,7 +889,16 @@ foreach name [array names losses] {
     lappend unloaded [cone_name [$object getInst]]
   }
 }
-set routes [expr {[llength $touched] + [llength $added]}]
+# The router cannot keep the clock nets with the trunk's wide-wire rule in
+# place: reading them back, it reroutes them in pieces, and extraction then
+# finds them open.  edit.tcl routes them afresh, as the last repair round did.
+set clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    incr clock_nets
+  }
+}
+set routes [expr {[llength $touched] + [llength $added] + $clock_nets}]
 
 # places beside the cones
 # A new cell goes to the filler run nearest the middle of the cells that it
@@ -922,6 +1119,7 @@ puts $stream "cells left without a load: [llength $unloaded]"
 puts $stream "pins moved: [llength $resolved]"
 puts $stream "nets with changed pins: [llength $touched]"
 puts $stream "nets added: [llength $added]"
+puts $stream "clock nets with the wide-wire rule, routed afresh: $clock_nets"
 puts $stream "nets to route: $routes"
 puts $stream ""
 foreach name $changed {

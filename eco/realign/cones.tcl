@@ -165,13 +165,15 @@ proc cone_registers {prefixes} {
   return $result
 }
 
-# leaf values, the same for a key in every session: bits of md5 digests of the key
+# leaf values, the same for a key in every session: Tcl's own generator seeded
+# by the key's md5 digest
 proc cone_leaf_value {key width} {
-  set value 0
-  set words [expr {($width + 127) / 128}]
-  for {set word 0} {$word < $words} {incr word} {
-    set digest 0x[md5::md5 -hex "$key.$word"]
-    set value [expr {($value << 128) | $digest}]
+  set seed 0x[string range [md5::md5 -hex $key] 0 6]
+  expr {srand($seed)}
+  set hex ""
+  for {set bits 0} {$bits < $width} {incr bits 32} {
+    append hex [format %08x [expr {int(rand() * 4294967296.0)}]]
   }
+  set value 0x$hex
   return [expr {$value & ((1 << $width) - 1)}]
 }

@@ -6,7 +6,8 @@
 #   REALIGN_THREADS  router threads
 #   REALIGN_LIBS     Liberty files, standard cells, pads and SRAM
 # Only the patch's pins and cells change.  Every other cell stays where it is,
-# and only the nets whose pins change lose their wires and are routed again.
+# and only the nets whose pins change lose their wires and are routed again,
+# with the clock nets of the wide-wire rule.
 source eco/realign/cones.tcl
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -58,7 +59,7 @@ foreach step $plan {
     add {
       lassign $step - name cell pin
       set inst [odb::dbInst_create $block [master $cell] $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_out]
       [$inst findITerm $pin] connect $net
       set routed($name) $inst
       set new_net($name) $net
@@ -126,6 +127,17 @@ foreach step $plan {
       $iterm connect $net
       lappend touched $net
     }
+  }
+}
+
+# The clock nets with the trunk's wide-wire rule are routed afresh: read back
+# by the router, they are rerouted in pieces and extraction finds them open.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    lappend touched $net
   }
 }
 set touched [lsort -unique $touched]

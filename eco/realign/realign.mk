@@ -99,4 +99,14 @@ $(REALIGN_RESULTS)/6_final.gds.sealed: $(REALIGN_RESULTS)/6_final.odb $(FLOW_DIR
 	touch $@
 
 # make signoff builds release 1.0 first, then the ECO on its final database
-signoff: realign-gds
+signoff: realign-src realign-gds
+
+# release 1.1's views, each read back once, beside release 1.0's
+.PHONY: realign-views realign-views-spef-check
+
+realign-views:
+	$(MAKE) views VIEWS_FINAL=$(REALIGN_RESULTS) VIEWS_OUT=build/views/realign
+
+realign-views-spef-check:
+	$(MAKE) views-spef-check VIEWS_FINAL=$(REALIGN_RESULTS) VIEWS_OUT=build/views/realign \
+	  VIEWS_SIGNOFF_SPEF=build/signoff/gavdos_dfr_realign/parasitics
