@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# the whole sign-off: the signoff command, then the project's own measurements on the final database
+# the whole sign-off of release 1.0 and of the functional ECO realign (release 1.1):
+# the signoff command, then the project's own measurements on each final database
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-final=build/orfs/results/ihp-sg13g2/gavdos_dfr/eco/6_final.odb
+results=build/orfs/results/ihp-sg13g2/gavdos_dfr
 passed=0
 failed=0
 
@@ -20,27 +21,36 @@ step() {
     fi
 }
 
-if [ ! -f "$final" ]; then
-    echo "no final database $final"
-    exit 1
-fi
-
 # A whole run from a checkout renews runs/signoff.csv, which is then committed with the run's
 # record; SIGNOFF_RECORD=0 compares against the committed figures instead.
 record=(--record)
 if [ "${SIGNOFF_RECORD:-1}" = 0 ] && [ -f runs/signoff.csv ]; then
     record=()
 fi
-step "signoff" signoff run signoff/gavdos_dfr.toml -j "${NUM_CORES:-8}" "${record[@]}"
-# the scripts themselves, since the make targets would first bring the flow up to date
-step "scan chains" env SCAN_ODB=$final openroad -no_init -threads 4 -exit scripts/check_chains.tcl
-step "shift simulation" env SCAN_ODB=$final scripts/shift_sim/run.sh
-step "four-state reset simulation" make reset-x
-step "clock insertion and skew" make clock-tree MEASURE_ODB=$final
-step "hold buffers" make hold-buffers MEASURE_ODB=$final
-step "utilization" make utilization MEASURE_PLACED_ODB=$final
-step "shift IR" make shift-ir MEASURE_ODB=$final
-step "full-range BIST simulation" make bist-sim MEASURE_ODB=$final
+
+# one level: configuration, final database, and the tree whose RTL and benches it was built from
+level() {
+    local label=$1 config=$2 final=$3 tree=$4
+    if [ ! -f "$final" ]; then
+        echo "=== $label: no final database $final"
+        failed=$((failed + 1))
+        return
+    fi
+    step "$label: signoff" signoff run "$config" -j "${NUM_CORES:-8}" "${record[@]}"
+    # the scripts themselves, since the make targets would first bring the flow up to date
+    step "$label: scan chains" env SCAN_ODB=$final openroad -no_init -threads 4 -exit scripts/check_chains.tcl
+    step "$label: shift simulation" env SCAN_ODB=$PWD/$final SHIFT_WORK=$PWD/build/measure/$label/shift_sim scripts/shift_sim/run.sh
+    step "$label: four-state reset simulation" $tree/scripts/reset_x_sim/run.sh $PWD/build/measure/$label/reset_x
+    step "$label: clock insertion and skew" make clock-tree MEASURE_ODB=$final MEASURE_OUT=build/measure/$label
+    step "$label: hold buffers" make hold-buffers MEASURE_ODB=$final MEASURE_OUT=build/measure/$label
+    step "$label: utilization" make utilization MEASURE_PLACED_ODB=$final MEASURE_OUT=build/measure/$label
+    step "$label: shift IR" make shift-ir MEASURE_ODB=$final MEASURE_OUT=build/measure/$label
+    step "$label: full-range BIST simulation" env BIST_ODB=$PWD/$final \
+        $tree/scripts/bist_sim/run.sh $PWD/build/measure/$label/bist_sim
+}
+
+level release_1_0 signoff/gavdos_dfr.toml $results/eco/6_final.odb .
+level realign signoff/gavdos_dfr_realign.toml $results/realign/6_final.odb build/realign/src
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
