@@ -11,7 +11,11 @@ revised clock distribution (Gavdos-DFR specification, section Clock distribution
 CR-2 from the review of the revised plan, CR-3 to CR-11 from trials of the distribution
 script on the placed database of run 12b before it was built in the new floorplan, and CR-12
 from the repair rounds of run 15. Figures of run 16 are from its final database and its
-whole ``make signoff`` (record of runs 15 and 16 in ``runs/``).
+whole ``make signoff`` (record of runs 15 and 16 in ``runs/``). Rows EC-1 onwards come from
+the review of the functional ECO realign (release 1.1, Gavdos-DFR interface specification,
+section Releases), whose cases were worked through the patched RTL cycle by cycle, in a
+bench of the frame state alone and at the chip's pins. Their tests are those of the patched
+testbench, which keeps the released bench's twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -297,3 +301,67 @@ whole ``make signoff`` (record of runs 15 and 16 in ``runs/``).
        the hold margin, in round 12.
      - Sign-off output hold in func at every corner on run 16 (worst +0.050 ns at the fast
        corner)
+   * - EC-1
+     - ALIGN lands in the cycle of a late strobe (code 50) of the frame that channel 2 is
+       filling. ALIGN masks the strobe checks in its own cycle, so with the cut simply
+       taken out of the count the frame, which has a framing error, is counted 0 times,
+       where release 1.0 counted it once through the cut. A missing strobe, a strobe that
+       ends a short interval and the first cycle of INPUT_RESET behave the same.
+     - Serious
+     - A cut whose symbol is a late or missing strobe or ends a short interval under the
+       old phase counts the frame once (``cut_error`` in the RTL patch).
+     - ``framing``: ALIGN in the cycle of a late strobe, a missing strobe and a short
+       interval (counted once), of a strobe on time and of a mid-interval symbol (not
+       counted). ``reset_input``: INPUT_RESET in the cycle of a late strobe
+   * - EC-2
+     - The four-state reset bench and the full-range BIST bench read the ID and expect
+       0xDF01, and the ECO's copy held only the RTL, model and bench, so both of the
+       project's checks fail on release 1.1.
+     - Minor
+     - Both benches are patched for the ECO, and ``make signoff`` runs them from the
+       patched copy on the ECO's database.
+     - ``make signoff``, release 1.1: four-state reset and full-range BIST simulations
+   * - EC-3
+     - INPUT_RESET is set and cleared at once while a completed frame of channel 1 waits for
+       its confirming strobe. The reset is shorter than the 512-cycle time-out, so the
+       first symbol after it, which has no strobe, makes the last interval long, and the
+       frame is counted in FRAMES_DISCARDED with IRQ_STATUS[2]. A reconfiguration can then
+       still raise a line alarm.
+     - Minor
+     - None. Long last intervals stay as in release 1.0. A host that keeps the bit set
+       until STATUS shows the reset holds it for about 700 core cycles at 10 MHz SCLK, past
+       the time-out, and the frame is confirmed and sent.
+     - ``reset_input``: the short reset (counted once) and the reset held by the CONTROL
+       rule (frame sent)
+   * - EC-4
+     - ALIGN lands in the cycle of a strobe on time on channel 3 while its other region
+       holds a READY frame that the drain cannot take. The cut region still reads FILLING
+       at the claim, so the new frame overruns and is counted in FRAMES_OVERRUN with
+       IRQ_STATUS[8]. After INPUT_RESET that frame is cut a cycle later anyway.
+     - Minor
+     - None. Overruns stay as in release 1.0. The interface specification states the
+       case.
+     - ``framing``: ALIGN with the drain held by OUTPUT_RESET. The INPUT_RESET form is
+       reasoned from the RTL only
+   * - EC-5
+     - The interface specification's ID, FRAMES_DISCARDED, interrupt and INPUT_RESET and
+       ALIGN rows, the specification's reset table and the integration notes' start-up
+       still described release 1.0.
+     - Minor
+     - Each changed row names the release that it applies to, and the interface
+       specification gains section Releases.
+     - The changed rows, read against the RTL patch
+
+Cases of the ECO review worked through without a fault: a cut in the cycle after a long
+last interval met a missing strobe, while a discard is owed (``framing``, 2 counted); ALIGN
+in the cycle of a long last interval's extra symbol (``framing``, 1 counted); INPUT_RESET
+in the cycle of an extra symbol and in the cycle after it (``reset_input``, 1 and 2
+counted); ALIGN on one channel while another
+drains (``reset_input``); INPUT_RESET held past 512 idle cycles with a completed frame
+waiting (``reset_input``, the frame is sent); the first access after ``rst_n``,
+INPUT_RESET, CHANNEL_RESET and OUTPUT_RESET, which reads ID 0xDF02 and the counters as
+specified (``reset_chip``, ``reset_input``, ``reset_channel``, ``reset_output``). A cut and
+a framing error of the frame being filled in one cycle cannot occur apart from EC-1, since
+a cut needs a frame being filled and a long last interval a completed frame waiting.
+CHANNEL_RESET and ALIGN in one cycle (0 counted), and two discards followed by ALIGN in the
+next cycle, were run only in the review's bench of the frame state.

@@ -39,7 +39,7 @@ Start-up
 2. Release ``rst_n``. Each clock domain leaves reset after two edges of its own clock. The SPI
    domain needs two ``spi_sclk`` rising edges with ``spi_csn`` high before the first
    transaction is accepted.
-3. Read ID (0xDF01) to check the SPI link.
+3. Read ID to check the SPI link. Release 1.1 reads 0xDF02, release 1.0 reads 0xDF01.
 4. Write FRAME and CHANNEL_CONFIG, then IRQ_ENABLE. The reset values give K = 32, C = 2,
    R = 32 and T = 0, so an unconfigured part already drains the peak workload.
 5. Each channel waits for its next strobe, which becomes interval 0 of its first frame.

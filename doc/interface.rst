@@ -7,6 +7,10 @@ MAC FPGA on a 21-bit SDR bus, and is configured over an SPI slave. The design be
 pins is described in the Gavdos-DFR specification, which also holds the framing rules, the
 read walk and the BIST algorithm.
 
+This description is of release 1.1, whose ID register reads 0xDF02. Release 1.1 differs
+from release 1.0 only in how a frame cut by ALIGN or INPUT_RESET is counted. Each row that
+differs names the release it applies to, and section Releases lists the changes.
+
 
 Ports
 =====
@@ -160,6 +164,8 @@ channel field selects the channel. Symbols are dropped in these cases:
      - Not counted, the input is not captured
    * - Frame overrun or frame with an error
      - The frame is counted in FRAMES_OVERRUN[c] or FRAMES_DISCARDED[c]
+   * - Frame cut by ALIGN or INPUT_RESET
+     - Release 1.1: the frame is not counted. Release 1.0: counted in FRAMES_DISCARDED[c]
 
 
 MAC output
@@ -280,8 +286,8 @@ Unlisted addresses read 0 and ignore writes, and writes to read-only registers a
    * - 0x00
      - ID
      - RO
-     - 0xDF01
-     - [15:0] 0xDF01
+     - 0xDF02
+     - [15:0] 0xDF02 in release 1.1, 0xDF01 in release 1.0
    * - 0x01
      - CONTROL
      - RW
@@ -333,8 +339,8 @@ Unlisted addresses read 0 and ignore writes, and writes to read-only registers a
      - FRAMES_DISCARDED[c]
      - RO, write clears
      - 0x0000
-     - [15:0] frames with a framing error or a long last interval, and frames cut by
-       INPUT_RESET or ALIGN
+     - [15:0] frames with a framing error or a long last interval. Release 1.0 also
+       counts frames cut by INPUT_RESET or ALIGN
    * - 0x18 + c
      - FRAMES_OVERRUN[c]
      - RO, write clears
@@ -402,7 +408,8 @@ output delay of 1 ns against ``core_clk`` in the constraints states exactly this
    * - 0
      - A symbol was dropped on a full input FIFO
    * - 1 + c
-     - FRAMES_DISCARDED[c] incremented
+     - FRAMES_DISCARDED[c] incremented, so a frame cut by ALIGN or INPUT_RESET sets it in
+       release 1.0 only
    * - 5 + c
      - FRAMES_OVERRUN[c] incremented
    * - 9
@@ -502,8 +509,13 @@ Requests that meet
        cleared. Frames keep arriving and may overrun. After release the drain resumes at
        the next mini-slot.
    * - INPUT_RESET during a mini-slot
-     - The drain goes on. Frames being filled are discarded and counted, and READY frames
-       are sent.
+     - The drain goes on and READY frames are sent. Frames being filled are discarded.
+       Release 1.1 does not count them, release 1.0 counts them in FRAMES_DISCARDED.
+   * - INPUT_RESET while a completed frame waits for its confirming strobe
+     - The frame is not cut. It is confirmed by the next strobe, or by 512 idle core cycles
+       during a long INPUT_RESET. A first symbol without a strobe after the reset makes its
+       last interval long, and the frame is discarded and counted in FRAMES_DISCARDED, in
+       both releases.
    * - ``rst_n`` during a mini-slot
      - All outputs stop at once, and the mini-slot is cut.
    * - SPI access during ``rst_n``
@@ -523,10 +535,41 @@ Requests that meet
    * - IRQ event in the cycle of its clearing write
      - The bit stays set.
    * - ALIGN during a frame
-     - The channel becomes unaligned at once. The frame being filled is discarded and
-       counted in FRAMES_DISCARDED, and symbols are discarded until the next strobe.
-       READY frames are still sent. A strobe that reaches the channel in the cycle in
-       which the ALIGN write takes effect is taken as the new interval 0.
+     - The channel becomes unaligned at once. The frame being filled is discarded, and
+       symbols are discarded until the next strobe. Release 1.1 does not count the frame,
+       release 1.0 counts it in FRAMES_DISCARDED. READY frames are still sent. A strobe
+       that reaches the channel in the cycle in which the ALIGN write takes effect is taken
+       as the new interval 0.
+   * - ALIGN or the first cycle of INPUT_RESET with a strobe on time, while the channel's
+       other region holds a READY frame
+     - The cut frame's region is still taken when the strobe starts the new frame, so the
+       new frame finds no free region and is counted in FRAMES_OVERRUN, in both releases.
+       After INPUT_RESET that frame is cut a cycle later.
+   * - ALIGN or the first cycle of INPUT_RESET with a framing error on the same channel
+     - A symbol that is a late or missing strobe or ends a short interval, under the old
+       phase, in the cycle in which the cut takes effect discards the frame being filled
+       and counts it once in FRAMES_DISCARDED in both releases. A long last interval in
+       that cycle counts its own frame once, in both releases.
    * - Two channels with a READY frame
      - The arbiter grants whole mini-slots round robin, starting after the last channel
        granted.
+
+
+Releases
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Release
+     - ID
+     - Change
+   * - 1.0
+     - 0xDF01
+     - First release
+   * - 1.1
+     - 0xDF02
+     - A frame cut by ALIGN or INPUT_RESET releases its region as before, but increments
+       no FRAMES_DISCARDED[c] and sets no IRQ_STATUS bit. Every other counter, bit and
+       timing is as in release 1.0.

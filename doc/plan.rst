@@ -362,7 +362,11 @@ Frame life
    its symbols are not written until the next frame start.
 3. A frame with a framing error is discarded whole. Its writes stop and FRAMES_DISCARDED
    counts it once. Its region is released after the channel's write buffers are empty,
-   either at once or when the frame's nominal end is reached.
+   either at once or when the frame's nominal end is reached. A frame cut by ALIGN or
+   INPUT_RESET is discarded and released the same way. Release 1.1 does not count it, so
+   that a realignment raises no line alarm, unless the symbol in the cycle of the cut is a
+   framing error under the old phase, which ALIGN masks and which then counts the frame
+   once. Release 1.0 counts every cut frame.
 4. A frame completes after interval K - 1, code 127. It becomes READY when its last word,
    partial or not, has left the packer, all write buffers of the channel are empty, and the
    frame is confirmed. The frame is confirmed when the channel's next symbol arrives with
@@ -403,8 +407,8 @@ effective.
        high
    * - INPUT_RESET
      - DDR capture and FIFO write side (``dmd_clk`` domain), FIFO read side
-     - At once. All channels become unaligned, and a frame being filled is discarded and
-       counted.
+     - At once. All channels become unaligned, and a frame being filled is discarded (not
+       counted in release 1.1, counted in release 1.0).
      - Channels wait for their next strobe
    * - CHANNEL_RESET[c]
      - Frame state, packer, write buffers, scheduler and walker of channel c
@@ -981,14 +985,19 @@ run once per test, selected with ``+test=<name>``.
        overrun, and all frames drained.
    * - ``framing``
      - Missing strobe, late strobe, short interval, long interval, long last interval,
-       with the phase checked after each
+       with the phase checked after each. From release 1.1 also ALIGN in the cycle of each
+       kind of symbol, of a long last interval and of an owed discard, and with the drain
+       held
    * - ``overrun_config``
      - Frame overrun (drain held by OUTPUT_RESET), configuration change in mid-frame
    * - ``reset_chip``
      - ``rst_n`` in mid-traffic, access in the first cycle after
    * - ``reset_input``
      - INPUT_RESET in mid-traffic and across a strobe, then ALIGN, with the other channels
-       checked
+       checked. From release 1.1 also INPUT_RESET while a completed frame waits, short and
+       held by the CONTROL rule, INPUT_RESET in the cycle of a symbol and of an owed
+       discard, and ALIGN on each channel while another drains, each with the counters,
+       IRQ_STATUS and ``irq`` checked
    * - ``reset_channel``
      - Each CHANNEL_RESET in mid-mini-slot, the other channels loss-free, first access
        after release
