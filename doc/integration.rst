@@ -90,6 +90,14 @@ reads every one back. None of them is committed.
    make gds
    make views
 
+Release 1.1's views come from the final database and layout of the flow variant
+``realign``, the ECO on release 1.0's, and ``make realign-views`` writes them under
+``build/views/realign`` in the same way. ``make realign-views-spef-check`` compares their
+SPEF files with the ECO's sign-off parasitics. Against release 1.0's views, the netlist,
+GDS and SPEF files carry the ECO's 16 cells and rerouted nets, the SDC files are the same,
+the LEF differs only in obstruction shapes of the rerouted wires, and the Liberty models
+differ in the fifth digit of a few arcs (run 17a, ``runs/011_realign_eco.rst``).
+
 The target runs no flow step. It stops with a message when the final database or the layout
 is missing, when the layout has no seal ring and fill, or when the layout is newer than its seal
 ring and fill. The last case arises because the flow's own ``gds`` step writes the unfilled

@@ -148,3 +148,13 @@ Runs
      - LVS and DRC pass
      - 675,196 (51.4% with SRAMs)
      - 010_closure_run
+   * - Run 17a, the ECO realign (release 1.1) on run 16's final database, working tree
+     - GDS, whole sign-off of the ECO (30 passed, record had no row yet), every own
+       measurement passes
+     - +0.264 (func, slow)
+     - 0
+     - +0.050 (MAC bus output, func, fast)
+     - 0
+     - LVS and DRC pass
+     - 675,351 (51.4% with SRAMs)
+     - 011_realign_eco
