@@ -240,3 +240,46 @@ net (``make realign-views-spef-check``), the netlist's slack at the slow corner 
 sign-off's (+0.264 ns setup, +0.156 ns hold in func), the SDC files equal release 1.0's,
 and the LEF and Liberty models differ from release 1.0's only in obstruction shapes and in
 the fifth digit of some arcs.
+
+Run 17
+------
+
+Run 17 is ``make signoff`` in a fresh clone at bf2a4d0 (tag 1.1), with an empty home folder
+and only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE`` and ``NUM_CORES=8`` in the
+environment. It took 140 minutes and ended with every step passing::
+
+    SIGNOFF PASS gavdos_dfr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS gavdos_dfr_realign: 30 passed; not applicable: rebuilt, levels, faults, record
+    18 passed, 0 failed
+
+The 18 steps are, for each release, ``signoff run --record`` and the nine own measurements
+less the sign-off itself counted once: scan chains, shift simulation, four-state reset,
+clock insertion and skew, hold buffers, utilization, shift IR and the full-range BIST
+simulation. Record is not applicable in a run that writes ``runs/signoff.csv``; the file
+committed after the run holds run 17's figures of both configurations.
+
+Release 1.0's final database of run 17 is bit-identical to run 16's (SHA-1 16e16d29), and
+the patch that ``compare.tcl`` wrote equals run 17a's. Every figure of the ECO's sign-off
+equals run 17a's: 16 cells added, none removed, resized or moved, 75 nets rerouted, setup
++0.264265 ns and hold +0.050169 ns worst, 0.30% and 0.24% of functional IR drop, 64.84 mW,
+3,520,161 um of wire. Its own measurements: ``core_clk`` 2.080 to 2.407 ns with 0.327 ns of
+skew, scan groups 0.222 to 0.383 ns, hold cells 4.48%, utilization 51.4%, shift IR 1.31% and
+1.32%, chains 730 to 731, and the shift, four-state and BIST simulations pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of run 17
+     - Minutes
+   * - Release 1.0: synthesis to routing, repair rounds, final stage, GDS with seal ring and fill
+     - 64
+   * - ECO: resynthesis, cones and patch, edit and routing, final stage, GDS with seal ring and fill
+     - 13 (1, 1, 3, 0.1, 8)
+   * - Release 1.0: ``signoff run``, own measurements
+     - 25, 6
+   * - Release 1.1: ``signoff run``, own measurements
+     - 26, 6
+
+Not run for release 1.1: ``make reports`` and ``make pictures`` (``runs/reports`` and the
+pictures are release 1.0's, run 16), and the kit's extra DRC rules, which a release leaves
+out above 10,000 cells. The INPUT_RESET form of review row EC-4 rests on the RTL only.

@@ -158,3 +158,13 @@ Runs
      - LVS and DRC pass
      - 675,351 (51.4% with SRAMs)
      - 011_realign_eco
+   * - Run 17, ``make signoff`` from a clean checkout at bf2a4d0: release 1.0 and the ECO
+       realign (release 1.1)
+     - GDS of both, whole sign-off of both (PASS and PASS), every own measurement passes
+     - +0.264 (func, slow)
+     - 0
+     - +0.050 (MAC bus output, func, fast)
+     - 0
+     - LVS and DRC pass
+     - 675,351 (51.4% with SRAMs)
+     - 011_realign_eco
