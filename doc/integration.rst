@@ -92,7 +92,8 @@ reads every one back. None of them is committed.
 
 Release 1.1's views come from the final database and layout of the flow variant
 ``realign``, the ECO on release 1.0's, and ``make realign-views`` writes them under
-``build/views/realign`` in the same way. ``make realign-views-spef-check`` compares their
+``build/views/realign`` in the same way. ``make views`` with the default output folder
+builds both. ``make realign-views-spef-check`` compares their
 SPEF files with the ECO's sign-off parasitics. Against release 1.0's views, the netlist,
 GDS and SPEF files carry the ECO's 16 cells and rerouted nets, the SDC files are the same,
 the LEF differs only in obstruction shapes of the rerouted wires, and the Liberty models

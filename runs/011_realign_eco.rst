@@ -32,7 +32,7 @@ runs these stages, each a make target:
    * - ``realign-final``, ``realign-gds``
      - The flow's final stage and GDS in the variant ``realign``, then seal ring and fill
    * - ``signoff``
-     - ``signoff run`` with ``signoff/gavdos_dfr_realign.toml`` and the nine own
+     - ``signoff run`` with ``signoff/gavdos_dfr_realign.toml`` and the eight own
        measurements on the ECO's final database (``scripts/signoff.sh``)
 
 The patch
@@ -121,7 +121,7 @@ Run 17a gave SIGNOFF FAIL with 30 checks passed and only ``record`` failing, sin
 wrote one. Among the 30: bench, gatesim (every run from four starts on the resynthesized
 and the final netlist), coverage, mutants, equiv (the final netlist against the
 resynthesized patched RTL), rtl (against the patched RTL), frozen, slack, electrical, ir,
-drc and lvs. All nine own measurements pass on its final database.
+drc and lvs. All eight own measurements pass on its final database.
 
 ``frozen`` keeps ports, clock tree, placement, pins, pin order and outline with no change.
 Its figures count no fillers: 16 cells added, none removed, resized or moved, and 75 nets
@@ -252,10 +252,9 @@ environment. It took 140 minutes and ended with every step passing::
     SIGNOFF PASS gavdos_dfr_realign: 30 passed; not applicable: rebuilt, levels, faults, record
     18 passed, 0 failed
 
-The 18 steps are, for each release, ``signoff run --record`` and the nine own measurements
-less the sign-off itself counted once: scan chains, shift simulation, four-state reset,
-clock insertion and skew, hold buffers, utilization, shift IR and the full-range BIST
-simulation. Record is not applicable in a run that writes ``runs/signoff.csv``; the file
+The 18 steps are, for each release, ``signoff run --record`` and the eight own
+measurements: scan chains, shift simulation, four-state reset, clock insertion and skew,
+hold buffers, utilization, shift IR and the full-range BIST simulation. Record is not applicable in a run that writes ``runs/signoff.csv``; the file
 committed after the run holds run 17's figures of both configurations.
 
 Release 1.0's final database of run 17 is bit-identical to run 16's (SHA-1 16e16d29), and

@@ -101,8 +101,13 @@ $(REALIGN_RESULTS)/6_final.gds.sealed: $(REALIGN_RESULTS)/6_final.odb $(FLOW_DIR
 # make signoff builds release 1.0 first, then the ECO on its final database
 signoff: realign-src realign-gds
 
-# release 1.1's views, each read back once, beside release 1.0's
+# release 1.1's views, each read back once, beside release 1.0's; make views
+# builds both
 .PHONY: realign-views realign-views-spef-check
+
+ifeq ($(VIEWS_OUT),build/views)
+views: realign-views
+endif
 
 realign-views:
 	$(MAKE) views VIEWS_FINAL=$(REALIGN_RESULTS) VIEWS_OUT=build/views/realign

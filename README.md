@@ -21,8 +21,8 @@ measurements on both. **Both releases are signed off.**
 
 | Release | ID | What it is | Commit | Run | Sign-off |
 |---|---|---|---|---|---|
-| 1.0 | 0xDF01 | The chip | df5e635 (tag 1.0) | Run 16, `make signoff` from a clean checkout, 133 minutes at eight threads | SIGNOFF PASS at `gavdos_dfr` (28 checks passed) and all nine own measurements; `signoff run --release` SIGNOFF PASS (30 checks) |
-| 1.1 | 0xDF02 | Functional ECO `realign` on release 1.0's final database: a frame cut by ALIGN or INPUT_RESET is no longer counted as discarded (`doc/interface.rst`, section Releases) | bf2a4d0 (tag 1.1) | Run 17, `make signoff` from a clean checkout, rebuilding release 1.0 and the ECO, 140 minutes at eight threads | SIGNOFF PASS at `gavdos_dfr_realign` (30 checks passed, frozen and lock among them) and all nine own measurements; in the same run SIGNOFF PASS at `gavdos_dfr` (29 checks) and its nine |
+| 1.0 | 0xDF01 | The chip | df5e635 (tag 1.0) | Run 16, `make signoff` from a clean checkout, 133 minutes at eight threads | SIGNOFF PASS at `gavdos_dfr` (28 checks passed) and all eight own measurements; `signoff run --release` SIGNOFF PASS (30 checks) |
+| 1.1 | 0xDF02 | Functional ECO `realign` on release 1.0's final database: a frame cut by ALIGN or INPUT_RESET is no longer counted as discarded (`doc/interface.rst`, section Releases) | bf2a4d0 (tag 1.1) | Run 17, `make signoff` from a clean checkout, rebuilding release 1.0 and the ECO, 140 minutes at eight threads | SIGNOFF PASS at `gavdos_dfr_realign` (30 checks passed, frozen and lock among them) and all eight own measurements; in the same run SIGNOFF PASS at `gavdos_dfr` (29 checks) and its eight |
 
 The ECO (`eco/realign`, record in `runs/011_realign_eco.rst`) keeps release 1.0's RTL, bench
 and flow as they are and patches a copy. It resynthesizes the patched RTL, compares the
@@ -32,8 +32,9 @@ clock tree, pins and outline are kept, and only the nets whose pins change are r
 again, with the 61 wide-wire clock nets. It is not metal-only: no routed net carries the new
 values, and the layout has no spare cells. The targets table gives release 1.1's figures
 (run 17); release 1.0's are in `runs/010_closure_run.rst`. Run 17's release 1.0 database is
-bit-identical to run 16's. Commits after bf2a4d0 add the run's record, figures and documents
-and change no file that the flow reads; `runs/signoff.csv` holds run 17's figures of both
+bit-identical to run 16's. Commits after bf2a4d0 add the run's record, figures and documents,
+and let `make views` build both releases' views; none changes what either database is built
+from; `runs/signoff.csv` holds run 17's figures of both
 configurations.
 `signoff/pending` is empty.
 
@@ -102,7 +103,7 @@ they were not made again for release 1.1.
 | `make signoff` | All of the above as needed, then for release 1.0 (`signoff/gavdos_dfr.toml`) and release 1.1 (`signoff/gavdos_dfr_realign.toml`) `signoff run --record` and the project's own measurements (`scripts/signoff.sh`) |
 | `make chain_check`, `make shift_sim` | Scan chain check and shift simulation |
 | `make reset-x`, `make clock-tree`, `make hold-buffers`, `make utilization`, `make shift-ir`, `make bist-sim` | The project's own measurements of what `signoff` does not measure |
-| `make views`, `make realign-views` | Hand-off views of release 1.0's final database under `build/views`, and of release 1.1's under `build/views/realign`, each read back once (`doc/integration.rst`) |
+| `make views`, `make realign-views` | Hand-off views of release 1.0's final database under `build/views` and of release 1.1's under `build/views/realign`, each read back once; `make views` builds both (`doc/integration.rst`) |
 | `make reports` | Timing, clock, port, IR and hold-buffer reports by mode and corner under `build/reports`, from a sign-off run and the measurements |
 | `make scan_chains` | The chain list `doc/scan_chains.rst` and the full shift order under `build/docs` |
 | `make pictures` | `runs/layout.png` and `runs/clock_tree.png` from the final database |
