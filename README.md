@@ -50,7 +50,7 @@ RTL freeze: release 1.0's RTL (`rtl/`) is frozen at commit 34bb67e, its last cha
 | Recovery | no negative slack | worst +2.423 ns (func, slow); `rst_n` is timed only into the reset synchronizers in func and is a constant in shift and capture | `signoff` slack, constrained |
 | Clock slew and port skew | 150 ps at typical; 3% of the period or 500 ps with macros | slew 105 ps; port skew at most 0.345 ns (`dmd_clk`), 0.050 ns at `core_clk` | `signoff` clocks |
 | Slew, capacitance, fanout | Liberty and SDC limits | met at every corner in every mode | `signoff` electrical |
-| Clock insertion and skew, every `core_clk` sink with the SRAM clock pins | 3.5 ns and 0.6 ns at the slow corner | 2.080 to 2.407 ns, skew 0.327 ns; `mac_div` divider 1.289 ns; `dmd_clk` 2.096 ns, `spi_sclk` 1.729 ns | `make clock-tree` |
+| Clock insertion and skew, every `core_clk` sink with the SRAM clock pins | 3.5 ns and 0.6 ns at the slow corner | 2.080 to 2.407 ns, skew 0.327 ns; `mac_div` divider 1.289 ns; `dmd_clk` 2.096 ns, `spi_sclk` 1.730 ns | `make clock-tree` |
 | Scan group skew in shift and capture | 0.6 ns | 0.222 to 0.383 ns per group, 0.383 ns over all groups in capture | `make clock-tree` |
 | Drain rate on the MAC bus | 500 words per 1,000 core cycles | 500 over the full-drain window | `signoff` goals |
 | Outline | 11,830,000 um2 | 3,436 um square, 11,806,096 um2 | `signoff` goals |
