@@ -279,6 +279,12 @@ skew, scan groups 0.222 to 0.383 ns, hold cells 4.48%, utilization 51.4%, shift 
    * - Release 1.1: ``signoff run``, own measurements
      - 26, 6
 
+``signoff run signoff/gavdos_dfr_realign.toml --release`` in the same clone afterwards, at
+14 jobs, took 28 minutes::
+
+    PASS  record       38 of 38 items passed, 0 s
+    SIGNOFF PASS gavdos_dfr_realign: 31 passed; not applicable: rebuilt, levels, faults
+
 Not run for release 1.1: ``make reports`` and ``make pictures`` (``runs/reports`` and the
 pictures are release 1.0's, run 16), and the kit's extra DRC rules, which a release leaves
 out above 10,000 cells. The INPUT_RESET form of review row EC-4 rests on the RTL only.

@@ -22,7 +22,7 @@ measurements on both. **Both releases are signed off.**
 | Release | ID | What it is | Commit | Run | Sign-off |
 |---|---|---|---|---|---|
 | 1.0 | 0xDF01 | The chip | df5e635 (tag 1.0) | Run 16, `make signoff` from a clean checkout, 133 minutes at eight threads | SIGNOFF PASS at `gavdos_dfr` (28 checks passed) and all eight own measurements; `signoff run --release` SIGNOFF PASS (30 checks) |
-| 1.1 | 0xDF02 | Functional ECO `realign` on release 1.0's final database: a frame cut by ALIGN or INPUT_RESET is no longer counted as discarded (`doc/interface.rst`, section Releases) | bf2a4d0 (tag 1.1) | Run 17, `make signoff` from a clean checkout, rebuilding release 1.0 and the ECO, 140 minutes at eight threads | SIGNOFF PASS at `gavdos_dfr_realign` (30 checks passed, frozen and lock among them) and all eight own measurements; in the same run SIGNOFF PASS at `gavdos_dfr` (29 checks) and its eight |
+| 1.1 | 0xDF02 | Functional ECO `realign` on release 1.0's final database: a frame cut by ALIGN or INPUT_RESET is no longer counted as discarded (`doc/interface.rst`, section Releases) | bf2a4d0 (tag 1.1) | Run 17, `make signoff` from a clean checkout, rebuilding release 1.0 and the ECO, 140 minutes at eight threads | SIGNOFF PASS at `gavdos_dfr_realign` (30 checks passed, frozen and lock among them) and all eight own measurements; in the same run SIGNOFF PASS at `gavdos_dfr` (29 checks) and its eight; `signoff run --release` on the ECO's configuration SIGNOFF PASS (31 checks, record among them) |
 
 The ECO (`eco/realign`, record in `runs/011_realign_eco.rst`) keeps release 1.0's RTL, bench
 and flow as they are and patches a copy. It resynthesizes the patched RTL, compares the
