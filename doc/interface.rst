@@ -7,9 +7,10 @@ MAC FPGA on a 21-bit SDR bus, and is configured over an SPI slave. The design be
 pins is described in the Gavdos-DFR specification, which also holds the framing rules, the
 read walk and the BIST algorithm.
 
-This description is of release 1.1, whose ID register reads 0xDF02. Release 1.1 differs
-from release 1.0 only in how a frame cut by ALIGN or INPUT_RESET is counted. Each row that
-differs names the release it applies to, and section Releases lists the changes.
+This description is of release 2.0, whose ID register reads 0xDF03. Releases 1.1 and 2.0
+differ from release 1.0 only in how a frame cut by ALIGN or INPUT_RESET is counted, and
+release 2.0 differs from release 1.1 at the ports and registers only in its ID. Each row
+that differs names the releases it applies to, and section Releases lists the changes.
 
 
 Ports
@@ -165,7 +166,8 @@ channel field selects the channel. Symbols are dropped in these cases:
    * - Frame overrun or frame with an error
      - The frame is counted in FRAMES_OVERRUN[c] or FRAMES_DISCARDED[c]
    * - Frame cut by ALIGN or INPUT_RESET
-     - Release 1.1: the frame is not counted. Release 1.0: counted in FRAMES_DISCARDED[c]
+     - Releases 1.1 and 2.0: the frame is not counted. Release 1.0: counted in
+       FRAMES_DISCARDED[c]
 
 
 MAC output
@@ -286,8 +288,8 @@ Unlisted addresses read 0 and ignore writes, and writes to read-only registers a
    * - 0x00
      - ID
      - RO
-     - 0xDF02
-     - [15:0] 0xDF02 in release 1.1, 0xDF01 in release 1.0
+     - 0xDF03
+     - [15:0] 0xDF03 in release 2.0, 0xDF02 in release 1.1, 0xDF01 in release 1.0
    * - 0x01
      - CONTROL
      - RW
@@ -510,12 +512,12 @@ Requests that meet
        the next mini-slot.
    * - INPUT_RESET during a mini-slot
      - The drain goes on and READY frames are sent. Frames being filled are discarded.
-       Release 1.1 does not count them, release 1.0 counts them in FRAMES_DISCARDED.
+       Releases 1.1 and 2.0 do not count them, release 1.0 counts them in FRAMES_DISCARDED.
    * - INPUT_RESET while a completed frame waits for its confirming strobe
      - The frame is not cut. It is confirmed by the next strobe, or by 512 idle core cycles
        during a long INPUT_RESET. A first symbol without a strobe after the reset makes its
        last interval long, and the frame is discarded and counted in FRAMES_DISCARDED, in
-       both releases.
+       every release.
    * - ``rst_n`` during a mini-slot
      - All outputs stop at once, and the mini-slot is cut.
    * - SPI access during ``rst_n``
@@ -536,20 +538,20 @@ Requests that meet
      - The bit stays set.
    * - ALIGN during a frame
      - The channel becomes unaligned at once. The frame being filled is discarded, and
-       symbols are discarded until the next strobe. Release 1.1 does not count the frame,
-       release 1.0 counts it in FRAMES_DISCARDED. READY frames are still sent. A strobe
+       symbols are discarded until the next strobe. Releases 1.1 and 2.0 do not count the
+       frame, release 1.0 counts it in FRAMES_DISCARDED. READY frames are still sent. A strobe
        that reaches the channel in the cycle in which the ALIGN write takes effect is taken
        as the new interval 0.
    * - ALIGN or the first cycle of INPUT_RESET with a strobe on time, while the channel's
        other region holds a READY frame
      - The cut frame's region is still taken when the strobe starts the new frame, so the
-       new frame finds no free region and is counted in FRAMES_OVERRUN, in both releases.
+       new frame finds no free region and is counted in FRAMES_OVERRUN, in every release.
        After INPUT_RESET that frame is cut a cycle later.
    * - ALIGN or the first cycle of INPUT_RESET with a framing error on the same channel
      - A symbol that is a late or missing strobe or ends a short interval, under the old
        phase, in the cycle in which the cut takes effect discards the frame being filled
-       and counts it once in FRAMES_DISCARDED in both releases. A long last interval in
-       that cycle counts its own frame once, in both releases.
+       and counts it once in FRAMES_DISCARDED in every release. A long last interval in
+       that cycle counts its own frame once, in every release.
    * - Two channels with a READY frame
      - The arbiter grants whole mini-slots round robin, starting after the last channel
        granted.
@@ -573,3 +575,9 @@ Releases
      - A frame cut by ALIGN or INPUT_RESET releases its region as before, but increments
        no FRAMES_DISCARDED[c] and sets no IRQ_STATUS bit. Every other counter, bit and
        timing is as in release 1.0.
+   * - 2.0
+     - 0xDF03
+     - A new mask set with release 1.1's function in the RTL. In the test modes the
+       capture registers behind the SRAMs capture known values (Gavdos-DFR scan
+       specification), and the layout holds spare cells. The ports, registers and
+       timing are as in release 1.1.

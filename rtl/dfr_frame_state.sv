@@ -376,8 +376,13 @@ module dfr_frame_state
   // counter pulses, a second discard in one cycle is given in the next
   logic [1:0] discard_events;
   logic [2:0] discards_total;
+  logic       cut_error;
 
-  assign discard_events = 2'(drop_on_align) + 2'(drop_previous) + 2'(drop_current) + 2'(long_last);
+  // A frame cut by ALIGN or INPUT_RESET releases its region without a count, so that a
+  // realignment raises no line alarm. A framing error that the cut masks in its own cycle
+  // still counts the frame once.
+  assign cut_error = drop_on_align && sym_valid && (sym_strobe ? code != 7'd0 : code == 7'd0);
+  assign discard_events = 2'(cut_error) + 2'(drop_previous) + 2'(drop_current) + 2'(long_last);
   assign discards_total = {1'b0, discards_owed} + {1'b0, discard_events};
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -236,7 +236,7 @@ module dfr_regs (
     always_comb begin
         read_value = '0;
         case (cmd_addr)
-            ADDR_ID: read_value = 16'hDF01;
+            ADDR_ID: read_value = 16'hDF03;
             ADDR_CONTROL: read_value = {10'd0, output_reset_req, channel_reset_req, input_reset_req};
             ADDR_FRAME: read_value = {11'd0, frame_intervals_m1};
             ADDR_STATUS: read_value = {5'd0, bist_busy, frame_ready, output_in_reset, channel_in_reset, input_in_reset};
