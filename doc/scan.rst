@@ -9,8 +9,8 @@ two-bit phase counter, the scan-state register and the first stages of the synch
 chains, two in each of the four scan groups, and a group is the set of flops clocked by one
 group clock gate (``u_core/u_clock_reset/u_gate_<g>/u_cell``), directly or through one of the
 test clock muxes. The flops are swapped for scan flops after the floorplan, and the chains are
-stitched by placement after global placement. Repair runs after the stitch, so the
-scan-enable and chain nets are buffered like any other net.
+stitched by placement after global placement. Repair runs after the stitch, so the two
+scan-enable nets and the chain nets are buffered like any other net.
 
 
 Groups
@@ -80,8 +80,9 @@ however late the source clock arrives.
 Each scan output passes a mux in front of its output pad (``u_scan_out_<c>``,
 ``sg13g2_mux2_1``). ``A0`` carries the functional ``mac_data[c]``, ``A1`` the last flop of chain
 c, and ``S`` is ``test_mode``. The scan inputs are the ``p2c`` nets of the ``dmd_data[7:0]``
-input pads, which also feed the DDR capture registers. The ``SCE`` pin of every scan flop is
-driven from the registered shift state of ``dfr_clock_reset`` through the buffer
+input pads, which also feed the DDR capture registers. The ``SCE`` pin of every scan flop
+other than the SRAM capture registers (see SRAM capture registers) is driven from the
+registered shift state of ``dfr_clock_reset`` through the buffer
 ``u_core/u_clock_reset/u_scan_enable/u_cell`` and the tree that repair builds behind it.
 ``SCE`` does not follow the ``scan_en`` pin, because the pin is sampled at edge 4 of the tester
 cycle (see Protocol), which is also the last shift of group 3 in a load. Driven from the pin,
@@ -92,8 +93,8 @@ group 3 would capture in place of that shift.
 The chain list above is written by ``make scan_chains`` from the final database
 (``DOCS_ODB``, by default ``eco/6_final.odb`` under the flow's results). The same target
 writes the full shift order of every chain, one line per flop or latch with its position,
-instance, cell and subtree, to ``build/docs/scan_order.csv``, and the scan description for the
-tester to ``build/docs/gavdos_dfr.scan.json``.
+instance, cell, subtree and scan enable, to ``build/docs/scan_order.csv``, and the scan
+description for the tester to ``build/docs/gavdos_dfr.scan.json``.
 
 
 Test pins
@@ -109,7 +110,8 @@ Test pins
    * - ``test_mode``
      - 1
      - Selects the group clocks at the test muxes and the chains at the scan-out muxes,
-       bypasses the reset synchronizers, and forces the SRAM enables low
+       bypasses the reset synchronizers, forces the SRAM enables low, and is the scan enable
+       of the SRAM capture registers
    * - ``scan_en``
      - 1 shift, 0 capture
      - Sampled by the scan-state register at edge 4 of every tester cycle
@@ -237,9 +239,69 @@ load. Each group has at least a whole tester cycle (39 ns) between its last shif
 capture and between the capture and its first shift. A pattern of run 16 takes 734 tester
 cycles, or 28.7 us.
 
-``A_DOUT`` is not defined in test mode because the macros are disabled. The 768 capture
-registers behind the SRAMs (64 in each of the 12 banks) therefore capture unknown values and
-must be masked in the unload. The other scan flops capture known values.
+At the capture pulse a flop on the scan-enable buffer loads its ``D``. The 768 SRAM capture
+registers shift once more instead, so every scan flop captures a known value and the unload is
+compared with no mask.
+
+
+SRAM capture registers
+======================
+
+Each of the 12 banks (``u_core/u_channel_<c>/u_bank_<b>``, ``dfr_sram_bank``) loads the
+macro's ``A_DOUT`` into its 64-bit ``capture`` register at every clock, with no enable. In the
+test modes the macros are disabled and ``A_DOUT`` is unknown. The ``SCE`` pins of these 768
+registers are therefore driven from ``test_mode`` and not from the scan-enable buffer, through
+``u_capture_scan_enable`` (``sg13g2_buf_8``, whose input is on the ``p2c`` net of
+``u_pad_test_mode``) and the tree that repair builds behind it. ``SCE`` is high for the whole
+protocol, so the capture pulse shifts these registers once more. In functional mode
+``test_mode`` is low and they load ``A_DOUT`` as before.
+
+.. list-table:: Value after the capture pulse
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Scan enable
+     - Value
+   * - Scan-enable buffer (every other scan flop)
+     - ``D`` before the pulse
+   * - ``test_mode`` (the 768 capture registers)
+     - At position p > 1, the value of position p - 1 before the pulse, which is the bit
+       applied in load shift N + 2 - p. At position 1, the scan input in the capture cycle.
+
+A lockup latch between the two positions holds the earlier flop's value through the pulse, so
+it does not change the rule. Where a capture register is at position 1, the scan input of its
+chain must be held at a defined value through the capture cycle.
+
+The read path from ``A_DOUT`` to the capture register is the tightest path of the chip. The
+macro's clock-to-output leaves about 2.4 ns of the period at the slow corner (Gavdos-DFR
+specification, Read pipeline), so nothing may be added to it. The scan flop's own mux is on
+that path in any case, and taking ``SCE`` from ``test_mode`` changes only the source of its
+select. A data mux on ``A_DOUT`` that forced a known value in test mode was not used for this
+reason. A clock gate that held the registers through the capture would have been a second gate
+in each bank and a new clock structure beside the four group gates.
+
+Scan cannot observe the following in and around the SRAMs:
+
+* the ``A_DOUT`` pins, the read data path from the macro and the functional ``D`` input of
+  every capture register
+* the arrays and the address decode of the macros
+* the paths from the bank's input registers (``men_q``, ``wen_q``, ``ren_q``, ``addr_q``,
+  ``din_q`` and the ``bist_*_q`` registers) into the macro pins, because the disabled macro
+  does nothing with them
+
+A fault that holds the ``SCE`` of a capture register high is not observed by scan either,
+because ``SCE`` is high in every test mode.
+
+The march BIST (Gavdos-DFR memory BIST) covers the arrays, the address decode over the rows
+it tests, the paths from the ``bist_*_q`` registers into the ``A_BIST_*`` pins, and the read
+path into the capture registers. Each word it reads passes ``A_DOUT`` and the ``D`` inputs of a
+capture register. The MISR of channel c takes that channel's ``capture_or``, the OR of its three
+capture registers with each gated by its ``capture_valid``, at the end of the cycle after the
+capture register loads. Only the bank under test reads, so the MISR compacts all 64 bits of
+that bank's capture register. Every word that the BIST writes is all zeros or all ones, so a
+bridge between two bits of one word is not detected. The paths from ``men_q``, ``wen_q``,
+``ren_q``, ``addr_q`` and ``din_q`` into the functional macro pins are covered by neither scan
+nor the BIST, since the BIST uses the BIST ports.
 
 
 Checks
@@ -248,25 +310,42 @@ Checks
 ``scripts/check_chains.tcl`` reads a placed or final database (``SCAN_ODB``, by default the
 flow's ``3_place.odb``). It traces each chain from its scan input pad through ``SCD`` and
 ``Q``, buffers and lockup latches to a scan-out mux and its pad, and prints the chain table
-and the group counts. It fails on a chain that crosses groups or leaves on another pad, a
-change of subtree without a lockup latch, a latch that is not gated by the clock tree of its
-source flop or not tied, a chain that ends on a synchronizer's first stage, a scan flop that
-is on no chain or whose ``SCE`` does not come from the scan-enable buffer, chain lengths more
-than 5% apart, and a group more than 2% from a quarter.
+and the group counts, with the number of flops in each chain whose ``SCE`` comes from
+``test_mode``. It fails on a chain that crosses groups or leaves on another pad, a change of
+subtree without a lockup latch, a latch that is not gated by the clock tree of its source flop
+or not tied, a chain that ends on a synchronizer's first stage, a scan flop that is on no
+chain, chain lengths more than 5% apart, and a group more than 2% from a quarter. ``SCE`` is
+traced back through buffers and delay cells, and the check also fails on any of the following:
+
+* a capture register whose ``SCE`` does not come from ``u_capture_scan_enable``
+* any other scan flop whose ``SCE`` does not come from the scan-enable buffer
+* ``u_capture_scan_enable`` missing, or its input not on the ``p2c`` net of ``u_pad_test_mode``
+* a number of capture registers other than 768
+
+With ``SCAN_ENABLE_RULE=release1`` every ``SCE`` must come from the scan-enable buffer, as in
+releases 1.0 and 1.1, so that their databases can still be described and simulated.
 
 ``scripts/scan_description.tcl`` runs the same check and writes nothing unless it passes. It
 then writes the scan description (``SCAN_DESCRIPTION``, by default
 ``scan/gavdos_dfr.scan.json`` under the flow's work folder) with the test pins, the protocol,
-and for each chain its pins, group, clock, length, latches and cells in shift order. With
-``SCAN_CHAINS`` and ``SCAN_ORDER`` set, as ``make scan_chains`` sets them, it also writes the
-chain list and the full shift order. A broken chain stops it before any of these is written.
+and for each chain its pins, group, clock, length, latches and cells in shift order. Each flop
+has its scan enable (``scan_enable`` or ``test_mode``), taken from the traced source of its
+``SCE``. With ``SCAN_CHAINS`` and ``SCAN_ORDER`` set, as ``make scan_chains`` sets them, it
+also writes the chain list and the full shift order. A failed check stops it before any of
+these is written.
 
 ``scripts/shift_sim/run.sh`` writes a netlist from the same database, builds a bench from the
 description and simulates it in Icarus with the kit's cell, pad and SRAM models. The bench
 resets the chip in test mode and loads a random pattern while it unloads and checks the reset
 state, then flushes a second pattern through all eight chains while it checks the first.
-Before the capture it checks that every flop holds the second pattern and records every
-flop's ``D``, and after the capture it unloads and compares. It also checks the group pulses
+A nanosecond before the capture edge it checks that every flop holds the second pattern and
+that ``SCE`` is 1 at every flop with scan enable ``test_mode`` and 0 at every other flop, and it
+records the value that each flop must capture. For a flop on the scan-enable buffer that is its
+``D``. For a capture register it is computed from the chain description and the applied pattern,
+as given in SRAM capture registers, and the netlist's ``SCD`` is shown only in the error
+message. After the capture it unloads and compares every bit with no mask. A read or expected
+bit that is unknown (X or Z) is counted as unknown, apart from the bit errors, and the
+simulation passes only with no error and no unknown bit. It also checks the group pulses
 of every cycle against the table above, that the SRAM enables stay low at every ``core_clk``
 edge while ``rst_n`` is high, and that ``rst_n`` is high at the pin and at its pad output at
 every rising ``core_clk`` edge of the protocol. The kit's models have zero delay, so the
@@ -280,8 +359,10 @@ behind a deeper clock branch would sample the new value of its neighbour.
    * - Check
      - Result
    * - Chain check
-     - Passed. 8 chains of 730 and 731 flops, groups within 0.05% of a quarter.
+     - Passed with ``SCAN_ENABLE_RULE=release1``. 8 chains of 730 and 731 flops, groups within
+       0.05% of a quarter.
    * - Shift simulation
-     - Passed. 2,198 tester cycles (85.8 us), reset, flush, load and capture of 5,843 bits
-       each with no bit, pulse, SRAM-enable or ``rst_n`` error, 768 capture bits masked as
-       unknown.
+     - Failed with ``SCAN_ENABLE_RULE=release1``. 2,198 tester cycles (85.8 us), reset, flush,
+       load and capture of 5,843 bits each with no bit, ``SCE``, pulse, SRAM-enable or
+       ``rst_n`` error, and 768 unknown bits, one for each capture register, which release 1
+       leaves on the scan-enable buffer.

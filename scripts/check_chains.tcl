@@ -27,9 +27,9 @@ proc net_driver {net} {
   return $driver_cache($id)
 }
 
-# the scan enable buffer of dfr_clock_reset is a source, not a repeater
+# both scan enable buffers are sources, not repeaters
 proc is_repeater {inst} {
-  if {[plain_name $inst] eq "u_core/u_clock_reset/u_scan_enable/u_cell"} {
+  if {[plain_name $inst] in {u_core/u_clock_reset/u_scan_enable/u_cell u_capture_scan_enable}} {
     return 0
   }
   regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
@@ -105,6 +105,10 @@ proc pad_pin {block pad pin} {
   $inst findITerm $pin
 }
 
+proc same_pin {a b} {
+  expr {$a ni {"" NULL} && $b ni {"" NULL} && [$a getId] == [$b getId]}
+}
+
 set failures {}
 proc fail {message} {
   global failures
@@ -129,18 +133,63 @@ if {$total == 0} {
 
 # scan enable from the registered shift state, test mode from its pad
 set enable_cell NULL
+set capture_enable_cell NULL
 foreach inst [$block getInsts] {
-  if {[plain_name $inst] eq "u_core/u_clock_reset/u_scan_enable/u_cell"} {
-    set enable_cell $inst
+  switch -- [plain_name $inst] {
+    u_core/u_clock_reset/u_scan_enable/u_cell {
+      set enable_cell $inst
+    }
+    u_capture_scan_enable {
+      set capture_enable_cell $inst
+    }
   }
 }
 set scan_en_driver [expr {$enable_cell eq "NULL" ? "NULL" : [$enable_cell findITerm X]}]
 set test_mode_driver [pad_pin $block u_pad_test_mode p2c]
-foreach flop $scan_flops {
-  set source [net_source [[$flop findITerm SCE] getNet]]
-  if {$source eq "" || $scan_en_driver eq "NULL" || [$source getId] != [$scan_en_driver getId]} {
-    fail "[plain_name $flop] SCE is not driven from the scan enable buffer"
+
+# SRAM capture registers on test_mode
+# SCAN_ENABLE_RULE=release1 accepts the release 1 databases, in which every scan flop takes
+# the scan enable buffer.  The release 2 rule is the default.
+set enable_rule [expr {[info exists ::env(SCAN_ENABLE_RULE)] ? $::env(SCAN_ENABLE_RULE) : "release2"}]
+if {$enable_rule ni {release1 release2}} {
+  fail "unknown SCAN_ENABLE_RULE $enable_rule"
+}
+set capture_enable_driver NULL
+if {$enable_rule eq "release2"} {
+  if {$capture_enable_cell eq "NULL"} {
+    fail "no capture scan enable buffer u_capture_scan_enable"
+  } else {
+    set capture_enable_driver [$capture_enable_cell findITerm X]
+    if {![same_pin [net_source [[$capture_enable_cell findITerm A] getNet]] $test_mode_driver]} {
+      fail "u_capture_scan_enable A is not on the p2c net of u_pad_test_mode"
+    }
   }
+}
+
+set capture_registers 0
+set test_mode_enabled 0
+foreach flop $scan_flops {
+  set name [plain_name $flop]
+  set source [net_source [[$flop findITerm SCE] getNet]]
+  set enable_of($flop) none
+  if {[same_pin $source $scan_en_driver]} {
+    set enable_of($flop) scan_enable
+  } elseif {[same_pin $source $capture_enable_driver]} {
+    set enable_of($flop) test_mode
+    incr test_mode_enabled
+  }
+  set capture_register [regexp {^u_core/u_channel_[0-3]/u_bank_[0-2]/capture\[\d+\]} $name]
+  incr capture_registers $capture_register
+  if {$capture_register && $enable_rule eq "release2"} {
+    if {$enable_of($flop) ne "test_mode"} {
+      fail "$name SCE is not driven from u_capture_scan_enable"
+    }
+  } elseif {$enable_of($flop) ne "scan_enable"} {
+    fail "$name SCE is not driven from the scan enable buffer"
+  }
+}
+if {$capture_registers != 768} {
+  fail "$capture_registers SRAM capture registers, 768 expected"
 }
 
 # trace every chain from its scan input
@@ -213,10 +262,11 @@ foreach flop $scan_flops {
   }
 }
 set lengths {}
-puts [format "%-6s %-12s %-12s %-6s %-7s %-8s %s" chain "scan in" "scan out" group length latches subtrees]
+puts [format "%-6s %-12s %-12s %-6s %-7s %-8s %-10s %s" chain "scan in" "scan out" group length latches test_mode subtrees]
 for {set chain 0} {$chain < 8} {incr chain} {
   set flops {}
   set latches 0
+  set test_mode_flops 0
   set groups {}
   set subtrees {}
   set previous ""
@@ -228,6 +278,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
       continue
     }
     lappend flops $inst
+    if {$enable_of($inst) eq "test_mode"} {
+      incr test_mode_flops
+    }
     set group $group_of($inst)
     set subtree $subtree_of($inst)
     if {$group eq "none"} {
@@ -276,8 +329,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set chain_group($chain) [join $groups ,]
   set chain_latches($chain) $latches
   set chain_subtrees($chain) $subtrees
-  puts [format "%-6s %-12s %-12s %-6s %-7s %-8s %s" $chain "dmd_data\[$chain\]" "mac_data\[$scan_out($chain)\]" \
-    $chain_group($chain) $length $latches [join $subtrees " "]]
+  set chain_test_mode($chain) $test_mode_flops
+  puts [format "%-6s %-12s %-12s %-6s %-7s %-8s %-10s %s" $chain "dmd_data\[$chain\]" "mac_data\[$scan_out($chain)\]" \
+    $chain_group($chain) $length $latches $test_mode_flops [join $subtrees " "]]
 }
 
 # every scan flop stitched once
@@ -309,7 +363,7 @@ for {set group 0} {$group < 4} {incr group} {
   }
 }
 
-puts "$total scan flops, chains $shortest to $longest long"
+puts "$total scan flops, chains $shortest to $longest long, $capture_registers SRAM capture registers, $test_mode_enabled flops with SCE from test_mode"
 if {[llength $failures] > 0} {
   puts "check_chains: [llength $failures] failures"
   exit 1

@@ -13,6 +13,7 @@ puts $out "\{"
 puts $out "  \"design\": \"gavdos_dfr\","
 puts $out "  \"database\": [quoted $database],"
 puts $out "  \"scan_flops\": $total,"
+puts $out "  \"test_mode_enabled_flops\": $test_mode_enabled,"
 
 # test pins
 puts $out "  \"test_pins\": \{"
@@ -41,9 +42,10 @@ puts $out "    \"capture_edge\": 1,"
 puts $out "    \"scan_en_sampled_at_edge\": 4,"
 puts $out "    \"load\": \"scan_en high in cycle k; shift j in cycle k+j for j = 1 to N, N the longest chain; position p then holds the bit applied in shift N+1-p\","
 puts $out "    \"capture\": \"scan_en low at edge 4 of cycle k+N; cycle k+N+1 idle; every group pulses at edge 1 of cycle k+N+2; cycle k+N+3 idle; scan_en is ignored at edge 4 of cycles k+N+1 and k+N+2\","
+puts $out "    \"capture_by_enable\": \{\"scan_enable\": \"the flop captures D\", \"test_mode\": \"the flop shifts once more and takes the pre-capture bit of the flop before it in the chain, through a lockup latch where there is one, or at position 1 the scan input as driven in the capture cycle\"\},"
 puts $out "    \"unload\": \"scan_en high from cycle k+N+3; the strobe of cycle k+N+3+j shows position L+1-j of a chain of length L\","
 puts $out "    \"reset\": \"rst_n low resets every scan flop to 0, the phase counter and the scan-enable state; rst_n is held high from before the first shift to after the last unload\","
-puts $out "    \"sce\": \"SCE follows the registered shift state, which changes at edge 4 after group 3 has shifted\","
+puts $out "    \"sce\": \"with enable scan_enable, SCE follows the registered shift state, which changes at edge 4 after group 3 has shifted; with enable test_mode, SCE is test_mode and stays high\","
 puts $out "    \"sram_enables_low\": \[\"A_MEN\", \"A_BIST_EN\", \"A_BIST_MEN\"\]"
 puts $out "  \},"
 
@@ -69,7 +71,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
       lappend lines "        \{\"kind\": \"lockup\", \"instance\": [quoted [plain_name $inst]], \"cell\": \"$master\"\}"
     } else {
       incr position
-      lappend lines "        \{\"kind\": \"flop\", \"position\": $position, \"instance\": [quoted [plain_name $inst]], \"cell\": \"$master\", \"subtree\": \"$subtree_of($inst)\"\}"
+      lappend lines "        \{\"kind\": \"flop\", \"position\": $position, \"instance\": [quoted [plain_name $inst]], \"cell\": \"$master\", \"subtree\": \"$subtree_of($inst)\", \"enable\": \"$enable_of($inst)\"\}"
     }
   }
   puts $out [join $lines ",\n"]
@@ -105,9 +107,9 @@ if {[info exists ::env(SCAN_CHAINS)]} {
 
   lappend lines ".. list-table:: Chains"
   lappend lines "   :header-rows: 1"
-  lappend lines "   :widths: 9 9 17 17 9 11 28"
+  lappend lines "   :widths: 8 8 15 15 8 10 12 24"
   lappend lines ""
-  lappend lines [row {Chain Group "Scan in" "Scan out" Flops "Lockup latches" "Subtrees in shift order"}]
+  lappend lines [row {Chain Group "Scan in" "Scan out" Flops "Lockup latches" "SCE from test_mode" "Subtrees in shift order"}]
   for {set chain 0} {$chain < 8} {incr chain} {
     set chain_flops($chain) {}
     foreach inst $elements($chain) {
@@ -116,7 +118,7 @@ if {[info exists ::env(SCAN_CHAINS)]} {
       }
     }
     lappend lines [row [list $chain $chain_group($chain) "``dmd_data\[$chain\]``" "``mac_data\[$scan_out($chain)\]``" \
-      [llength $chain_flops($chain)] $chain_latches($chain) [join $chain_subtrees($chain) ", "]]]
+      [llength $chain_flops($chain)] $chain_latches($chain) $chain_test_mode($chain) [join $chain_subtrees($chain) ", "]]]
   }
   lappend lines ""
 
@@ -184,16 +186,16 @@ if {[info exists ::env(SCAN_CHAINS)]} {
 if {[info exists ::env(SCAN_ORDER)]} {
   file mkdir [file dirname $::env(SCAN_ORDER)]
   set order [open $::env(SCAN_ORDER) w]
-  puts $order "chain,position,kind,instance,cell,subtree"
+  puts $order "chain,position,kind,instance,cell,subtree,enable"
   for {set chain 0} {$chain < 8} {incr chain} {
     set position 0
     foreach inst $elements($chain) {
       set master [[$inst getMaster] getName]
       if {[string match sg13g2_dllrq* $master]} {
-        puts $order "$chain,,lockup,\"[plain_name $inst]\",$master,"
+        puts $order "$chain,,lockup,\"[plain_name $inst]\",$master,,"
       } else {
         incr position
-        puts $order "$chain,$position,flop,\"[plain_name $inst]\",$master,$subtree_of($inst)"
+        puts $order "$chain,$position,flop,\"[plain_name $inst]\",$master,$subtree_of($inst),$enable_of($inst)"
       }
     }
   }

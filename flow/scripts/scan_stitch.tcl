@@ -198,9 +198,30 @@ if {$scan_enable_net eq "NULL"} {
 }
 lassign [pad_net $block u_pad_test_mode p2c] test_mode_pad test_mode_pin
 set test_mode_net [$test_mode_pin getNet]
+
+# capture registers behind the SRAMs
+# In the test modes the macros are disabled and A_DOUT is unknown.  These
+# registers take test_mode as their scan enable, so that the capture pulse
+# shifts them once more and they capture their chain neighbour's known bit,
+# with nothing added to the read path from A_DOUT.
+set capture_enable [odb::dbInst_create $block [$tech_db findMaster sg13g2_buf_8] u_capture_scan_enable]
+set capture_enable_net [odb::dbNet_create $block capture_scan_enable]
+[$capture_enable findITerm A] connect $test_mode_net
+[$capture_enable findITerm X] connect $capture_enable_net
+place_near $capture_enable [center $test_mode_pad]
+set capture_count 0
 foreach flop $flops {
-  [$flop findITerm SCE] connect $scan_enable_net
+  if {[string match {u_core/u_channel_[0-3]/u_bank_[0-2]/capture\[*} [plain_name $flop]]} {
+    [$flop findITerm SCE] connect $capture_enable_net
+    incr capture_count
+  } else {
+    [$flop findITerm SCE] connect $scan_enable_net
+  }
 }
+if {$capture_count != 768} {
+  utl::error FLW 925 "$capture_count SRAM capture registers found, 768 expected"
+}
+utl::info FLW 925 "$capture_count SRAM capture registers take test_mode as scan enable"
 
 # chains
 # Each group gives two chains, 2g and 2g + 1.  The test-mux subtrees come first,

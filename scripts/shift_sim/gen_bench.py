@@ -17,10 +17,20 @@ def main():
     samples = []
     for index, chain in enumerate(chains):
         for cell in chain["cells"]:
-            if cell["kind"] == "flop":
-                instance = "dut." + escaped(cell["instance"])
-                samples.append(f"        check_load({index}, {cell['position']}, {instance}.Q);")
-                samples.append(f"        capture_bits[{index}][{cell['position']}] = {instance}.D;")
+            if cell["kind"] != "flop":
+                continue
+            instance = "dut." + escaped(cell["instance"])
+            position = cell["position"]
+            samples.append(f"        check_load({index}, {position}, {instance}.Q);")
+            enable = cell.get("enable")
+            if enable == "scan_enable":
+                samples.append(f"        check_enable({index}, {position}, 1'b0, {instance}.SCE, {instance}.SCD);")
+                samples.append(f"        capture_bits[{index}][{position}] = {instance}.D;")
+            elif enable == "test_mode":
+                samples.append(f"        check_enable({index}, {position}, 1'b1, {instance}.SCE, {instance}.SCD);")
+                samples.append(f"        capture_bits[{index}][{position}] = shifted_bit({index}, {position});")
+            else:
+                sys.exit(f"gen_bench: {cell['instance']} has no known scan enable ({enable})")
 
     sram_pins = []
     for channel in range(4):
@@ -101,13 +111,17 @@ module shift_bench;
     logic load_bits [CHAINS][LONGEST + 1];
     logic flush_bits [CHAINS][LONGEST + 1];
     logic capture_bits [CHAINS][LONGEST + 1];
+    logic capture_scd [CHAINS][LONGEST + 1];
+    logic shifts_in_capture [CHAINS][LONGEST + 1];
     logic [7:0] strobe;
     integer seed = 32'h5eed;
     integer errors = 0;
     integer reset_checked = 0;
     integer flush_checked = 0;
     integer capture_checked = 0;
-    integer masked = 0;
+    integer test_mode_checked = 0;
+    integer unknown = 0;
+    integer enable_errors = 0;
     integer load_checked = 0;
     integer load_errors [CHAINS];
     integer pulse_errors = 0;
@@ -190,14 +204,20 @@ module shift_bench;
         end
     endtask
 
-    // a bit whose expected value is unknown is masked and counted
+    // unknown read or expected bits are errors, counted apart
     task automatic compare(input string what, input int chain, input int position, input logic expected);
-        if (expected !== 1'b0 && expected !== 1'b1) begin
-            masked++;
+        string detail;
+        detail = "";
+        if (what == "capture" && shifts_in_capture[chain][position])
+            detail = $sformatf(", SCD was %b", capture_scd[chain][position]);
+        if ($isunknown(expected) || $isunknown(strobe[chain])) begin
+            unknown++;
+            if (unknown <= 20)
+                $display("ERROR %s: chain %0d position %0d read %b, expected %b, unknown%s", what, chain, position, strobe[chain], expected, detail);
         end else if (strobe[chain] !== expected) begin
             errors++;
             if (errors <= 20)
-                $display("ERROR %s: chain %0d position %0d read %b, expected %b", what, chain, position, strobe[chain], expected);
+                $display("ERROR %s: chain %0d position %0d read %b, expected %b%s", what, chain, position, strobe[chain], expected, detail);
         end
     endtask
 
@@ -213,6 +233,22 @@ module shift_bench;
                 $display("ERROR load: chain %0d position %0d holds %b, expected %b", chain, position, value, expected);
         end
     endtask
+
+    // SCE in capture, 1 with enable test_mode and 0 with scan_enable
+    task automatic check_enable(input int chain, input int position, input logic expected, input logic sce, input logic scd);
+        shifts_in_capture[chain][position] = expected;
+        capture_scd[chain][position] = scd;
+        if (sce !== expected) begin
+            enable_errors++;
+            if (enable_errors <= 20)
+                $display("ERROR capture: chain %0d position %0d has SCE %b, expected %b", chain, position, sce, expected);
+        end
+    endtask
+
+    // what a flop that shifts at the capture pulse takes, from the pattern alone
+    function automatic logic shifted_bit(input int chain, input int position);
+        return position == 1 ? dmd_data[chain] : flush_bits[chain][LONGEST + 2 - position];
+    endfunction
 
     task automatic sample_capture();
 @SAMPLES@
@@ -275,8 +311,8 @@ module shift_bench;
         end
 
         // capture
-        // Every scan flop's D is sampled a nanosecond before the capture edge; the
-        // unload must return exactly these values.
+        // Sampled a nanosecond before the capture edge, after the scan inputs have
+        // settled for the capture cycle.
         tester_cycle(IDLE, 1'b0, 8'h00);
         fork
             tester_cycle(CAPTURE, 1'b0, 8'h00);
@@ -294,6 +330,8 @@ module shift_bench;
                 if (j <= LENGTH[c]) begin
                     compare("capture", c, LENGTH[c] + 1 - j, capture_bits[c][LENGTH[c] + 1 - j]);
                     capture_checked++;
+                    if (shifts_in_capture[c][LENGTH[c] + 1 - j])
+                        test_mode_checked++;
                 end
             end
         end
@@ -303,14 +341,15 @@ module shift_bench;
         protocol = 1'b0;
 
         $display("shift_sim: %0d tester cycles in %0.1f us", cycle, ($realtime - started) / 1000.0);
-        $display("shift_sim: reset %0d bits, flush %0d bits, load %0d bits, capture %0d bits, %0d of them masked as unknown",
-                 reset_checked, flush_checked, load_checked, capture_checked, masked);
+        $display("shift_sim: reset %0d bits, flush %0d bits, load %0d bits, capture %0d bits, %0d of them with SCE on test_mode",
+                 reset_checked, flush_checked, load_checked, capture_checked, test_mode_checked);
         for (int c = 0; c < CHAINS; c++)
             if (load_errors[c] > 0)
                 $display("shift_sim: chain %0d holds %0d wrong bits before capture", c, load_errors[c]);
-        $display("shift_sim: %0d bit errors, %0d pulse errors, %0d SRAM enable errors, %0d reset errors",
-                 errors, pulse_errors, sram_errors, reset_errors);
-        if (errors == 0 && pulse_errors == 0 && sram_errors == 0 && reset_errors == 0 && flush_checked > 0 && load_checked > 0 && capture_checked > 0)
+        $display("shift_sim: %0d bit errors, %0d unknown bits, %0d SCE errors, %0d pulse errors, %0d SRAM enable errors, %0d reset errors",
+                 errors, unknown, enable_errors, pulse_errors, sram_errors, reset_errors);
+        if (errors == 0 && unknown == 0 && enable_errors == 0 && pulse_errors == 0 && sram_errors == 0 && reset_errors == 0
+            && flush_checked > 0 && load_checked > 0 && capture_checked > 0)
             $display("SHIFT_SIM PASSED");
         else
             $display("SHIFT_SIM FAILED");

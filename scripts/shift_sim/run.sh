@@ -15,6 +15,7 @@ for tool in openroad iverilog vvp python3; do
 done
 
 # description and netlist from the same database
+# SCAN_ENABLE_RULE=release1 admits a release 1 database, whose SRAM capture registers unload unknown bits
 if [ -z "${SCAN_DESCRIPTION:-}" ]; then
   export SCAN_DESCRIPTION=$work/gavdos_dfr.scan.json
   openroad -no_init -exit scripts/scan_description.tcl > "$work/description.log" 2>&1 || {
@@ -34,7 +35,8 @@ sed -e '/^[[:space:]]*specify/,/^[[:space:]]*endspecify/d' -e 's/delayed_//g' \
 sed -e '/^[[:space:]]*specify/,/^[[:space:]]*endspecify/d' \
   "$kit/sg13g2_io/verilog/sg13g2_io.v" > "$work/sg13g2_io.v"
 
-python3 scripts/shift_sim/gen_bench.py "$SCAN_DESCRIPTION" "$work/shift_bench.sv"
+python3 scripts/shift_sim/gen_bench.py "$SCAN_DESCRIPTION" "$work/shift_bench.sv" || {
+  echo "SHIFT_SIM FAILED: no bench"; exit 1; }
 
 start=$(date +%s)
 iverilog -g2012 -DFUNCTIONAL -o "$work/shift_bench.vvp" -s shift_bench \
