@@ -605,6 +605,15 @@ pins is fixed when the chains are stitched.
 In test modes ``A_MEN``, ``A_BIST_EN`` and ``A_BIST_MEN`` are forced low at each SRAM, so
 that random shift data neither writes the macros nor draws their access current.
 
+With the macros disabled, ``A_DOUT`` is unknown in the test modes. From release 2.0 the 768
+capture registers behind the SRAMs therefore take ``test_mode`` as their scan enable
+(``u_capture_scan_enable`` and its buffer tree), not the registered shift state that every
+other scan flop takes. The capture pulse shifts them once more, so they capture their chain
+neighbour's bit and every unloaded bit is known. Nothing is added to the read path from
+``A_DOUT``, which is the tightest path of the chip. Releases 1.0 and 1.1 capture ``A_DOUT``
+there, and their unloads mask those 768 bits. The Gavdos-DFR scan specification gives the
+reasons and what the BIST covers instead.
+
 
 BIST
 ====
@@ -927,6 +936,67 @@ with about 6,000 flip-flops (estimate).
 
 At the default depth of 1 the write buffers lose 888 flip-flops. The trial synthesis counts
 at depths 1 and 2 are recorded in runs/ (27,475 cells at depth 1 and 33,428 at depth 2).
+
+
+Spare cells
+===========
+
+From release 2.0 the standard-cell rows hold clusters of unused kit cells, so that a later
+fix can be made in the metal layers alone. A cluster holds the gates that fixes in this
+design have needed (release 1.1's ECO used XNOR, NAND4, NOR4 and AND2 gates), and its own
+``sg13g2_tielo`` cells hold every input low, seven inputs a tie at most. The outputs are
+left unconnected, and the flip-flop (``sg13g2_dfrbp_1``) is held in reset with its clock
+low, so every spare has a known, static state.
+
+.. list-table:: Cluster contents
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Per cluster
+     - Use
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - Two-input functions, gating
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 1 each
+     - Inversion, and a stronger driver
+   * - ``sg13g2_and2_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - Compares and enables
+   * - ``sg13g2_nand4_1``, ``sg13g2_nor4_1``, ``sg13g2_a21oi_1``
+     - 1 each
+     - Decodes and wide terms
+   * - ``sg13g2_mux2_1``
+     - 1
+     - Select
+   * - ``sg13g2_buf_2``
+     - 1
+     - Repeater, or a delay on a hold fix
+   * - ``sg13g2_dfrbp_1``
+     - 1
+     - State bit with reset
+   * - ``sg13g2_tielo``
+     - 5
+     - Holds the 34 inputs
+
+The spares are placed by ``flow/scripts/spare_cells.tcl`` at the start of the repair that
+follows the clock tree. The tree cells are fixed by then, so no spare takes one of their
+sites. Two clusters stand beside each frame state, each bank scheduler, the register block
+and the output formatter, one in each half of its registers' placement. A bank scheduler is
+combinational, so it is found by the SRAM input registers that its outputs load. The other
+26 clusters are spread with the logic, one to each of 26 parts of equal cell count. Each
+cluster starts at the placed cell of its group nearest the group's centroid, and
+legalization puts it in free sites around it. The 46 clusters hold 690 spares, about 2% of
+the logic cells of the layout.
+
+Spares are dont_touch, so no repair sizes, buffers or removes them. They are on no scan
+chain, in no clock tree and outside the logic count, and ``make utilization`` lists them
+apart. They are the only cells of the final netlist with every input tied and no output
+read, which ``make spare-cells`` checks. ``make spare-map`` writes the table below and the
+map ``runs/spare_cells.png`` from the final database.
+
+.. include:: spare_cells.rst
 
 
 Hierarchy

@@ -79,6 +79,8 @@ export SKIP_REPORT_METRICS = 1
 # leaves, and leaves the flow's tree builder nothing to do.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_distribution.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_repair.tcl
+# spare cells are placed first in the repair hook, beside the logic they serve
+export SPARE_CELLS_TCL = $(FLOW_DIR)/scripts/spare_cells.tcl
 export TREE_SDC_FILE = $(FLOW_DIR)/sdc/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.1

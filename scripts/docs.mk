@@ -12,3 +12,12 @@ scan_chains:
 	SCAN_ODB=$(DOCS_ODB) SCAN_DESCRIPTION=$(DOCS_OUT)/gavdos_dfr.scan.json SCAN_ORDER=$(DOCS_OUT)/scan_order.csv \
 	  SCAN_CHAINS=$(DOCS_CHAINS) SCAN_RUN="$(SCAN_RUN)" \
 	  openroad -no_init -threads $(DOCS_THREADS) -exit -log $(DOCS_OUT)/scan_chains.log scripts/scan_description.tcl
+
+# the spare cell table for the specification and the map under runs/, from the final database
+.PHONY: spare-map
+
+spare-map:
+	mkdir -p $(DOCS_OUT)
+	CHECK_ODB=$(DOCS_ODB) SPARE_TABLE=doc/spare_cells.rst SPARE_BOXES=$(DOCS_OUT)/spare_boxes.txt \
+	  openroad -no_init -threads $(DOCS_THREADS) -exit -log $(DOCS_OUT)/spare_map.log scripts/spare_map.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(DOCS_OUT)/spare_boxes.txt -rd png=runs/spare_cells.png -rd size=700

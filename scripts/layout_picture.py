@@ -1,8 +1,9 @@
 # klayout -zz -r scripts/layout_picture.py -rd boxes=BOXES -rd png=PNG [-rd size=800]
 import pya
 
-colours = {"die": 0xffffff, "core": 0xf4f4f4, "macro": 0x6a8caf, "pad": 0xb08040, "cell": 0x9acd82, "flop": 0x3c7a2c}
-order = ["die", "core", "macro", "pad", "cell", "flop"]
+colours = {"die": 0xffffff, "core": 0xf4f4f4, "macro": 0x6a8caf, "pad": 0xb08040, "cell": 0x9acd82, "flop": 0x3c7a2c,
+           "tree": 0xc03030, "spare": 0xe09000}
+order = ["die", "core", "macro", "pad", "cell", "flop", "tree", "spare"]
 
 layout = pya.Layout()
 layout.dbu = 0.01
@@ -26,7 +27,7 @@ for kind in order:
     node = pya.LayerPropertiesNode()
     node.source = f"{order.index(kind) + 1}/0@1"
     node.fill_color = colours[kind]
-    node.frame_color = colours[kind] if kind in ("cell", "flop") else 0x404040
+    node.frame_color = colours[kind] if kind in ("cell", "flop", "tree") else 0x404040
     node.dither_pattern = 0
     view.insert_layer(view.end_layers(), node)
 

@@ -11,7 +11,7 @@ MEASURE_ODB ?= $(call measure_newest,$(MEASURE_FINAL) $(addprefix $(MEASURE_RESU
 MEASURE_PLACED_ODB ?= $(call measure_newest,$(MEASURE_FINAL) \
   $(addprefix $(MEASURE_RESULTS)/,5_route.odb 4_cts.odb 3_place.odb))
 
-.PHONY: reset-x clock-tree hold-buffers utilization shift-ir
+.PHONY: reset-x clock-tree hold-buffers utilization shift-ir spare-cells
 
 reset-x:
 	scripts/reset_x_sim/run.sh $(MEASURE_OUT)/reset_x
@@ -27,6 +27,10 @@ hold-buffers:
 utilization:
 	mkdir -p $(MEASURE_OUT)
 	CHECK_ODB=$(MEASURE_PLACED_ODB) $(MEASURE_OPENROAD) -log $(MEASURE_OUT)/utilization.log scripts/utilization.tcl
+
+spare-cells:
+	mkdir -p $(MEASURE_OUT)
+	CHECK_ODB=$(MEASURE_ODB) $(MEASURE_OPENROAD) -log $(MEASURE_OUT)/spare_cells.log scripts/spare_map.tcl
 
 shift-ir:
 	CHECK_ODB=$(MEASURE_ODB) MEASURE_THREADS=$(MEASURE_THREADS) scripts/shift_ir/run.sh $(MEASURE_OUT)/shift_ir

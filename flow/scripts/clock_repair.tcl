@@ -1,6 +1,8 @@
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 
+source $::env(SPARE_CELLS_TCL)
+
 # MAC port hold
 # At the fast corner the MAC data reach their pads as early as the
 # forwarded clock reaches its own, so each output pad gets a delay cell.
