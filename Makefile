@@ -11,7 +11,7 @@ include scripts/measure.mk
 include scripts/docs.mk
 include scripts/reports.mk
 include scripts/views.mk
-include eco/realign/realign.mk
+include eco/fix.mk
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(NUM_CORES)

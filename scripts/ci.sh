@@ -30,9 +30,6 @@ step "sign-off early on the placed database" \
 step "floorplan targets" make floorplan_check
 step "scan chains" make chain_check
 step "four-state reset simulation" make reset-x
-step "functional ECO realign: patches apply to a copy" make realign-src
-step "functional ECO realign sign-off: lock, design, bench" \
-    signoff run signoff/gavdos_dfr_realign.toml --only lock,design,bench --out build/signoff/ci_realign -j "${NUM_CORES:-8}"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# the whole sign-off of release 1.0 and of the functional ECO realign (release 1.1):
-# the signoff command, then the project's own measurements on each final database
+# the whole sign-off: the signoff command, then the project's own measurements on the final
+# database
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -44,13 +44,13 @@ level() {
     step "$label: clock insertion and skew" make clock-tree MEASURE_ODB=$final MEASURE_OUT=build/measure/$label
     step "$label: hold buffers" make hold-buffers MEASURE_ODB=$final MEASURE_OUT=build/measure/$label
     step "$label: utilization" make utilization MEASURE_PLACED_ODB=$final MEASURE_OUT=build/measure/$label
+    step "$label: spare cells" make spare-cells MEASURE_ODB=$final MEASURE_OUT=build/measure/$label
     step "$label: shift IR" make shift-ir MEASURE_ODB=$final MEASURE_OUT=build/measure/$label
     step "$label: full-range BIST simulation" env BIST_ODB=$PWD/$final \
         $tree/scripts/bist_sim/run.sh $PWD/build/measure/$label/bist_sim
 }
 
-level release_1_0 signoff/gavdos_dfr.toml $results/eco/6_final.odb .
-level realign signoff/gavdos_dfr_realign.toml $results/realign/6_final.odb build/realign/src
+level release_2_0 signoff/gavdos_dfr.toml $results/eco/6_final.odb .
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,20 +1,17 @@
-# fan-in cones of the patched modules' registers in the resynthesized netlist,
-# written as lines of Tcl lists for compare.tcl
-#   REALIGN_NETLIST  the resynthesized netlist, as the flow's database of it
-#   REALIGN_CONES    the file written
-#   REALIGN_LIBS     Liberty files, standard cells, pads and SRAM
+# fan-in cones of the changed modules' registers in the resynthesized netlist,
+# for compare.tcl
 package require md5
-source eco/realign/cones.tcl
-source eco/realign/modules.tcl
+source [file join [file dirname [info script]] cones.tcl]
+source $::env(ECO_MODULES)
 
-foreach lib $::env(REALIGN_LIBS) {
+foreach lib $::env(ECO_LIBS) {
   read_liberty $lib
 }
-read_db $::env(REALIGN_NETLIST)
+read_db $::env(ECO_NETLIST)
 
-set stream [open $::env(REALIGN_CONES) w]
-set registers [cone_registers $realign_prefixes]
-puts "dump_cones: [llength $registers] registers under $realign_prefixes"
+set stream [open $::env(ECO_CONES) w]
+set registers [cone_registers $eco_prefixes]
+puts "dump_cones: [llength $registers] registers under $eco_prefixes"
 
 # every net once, from the registers back to the leaves
 set pending {}

@@ -1,33 +1,27 @@
-# the patch of compare.tcl on release 1.0's final database
-#   REALIGN_START    release 1.0's final database
-#   REALIGN_PLAN     the patch
-#   REALIGN_OUT      the edited database, routed
-#   REALIGN_DRC      the router's violation report
-#   REALIGN_THREADS  router threads
-#   REALIGN_LIBS     Liberty files, standard cells, pads and SRAM
-# Only the patch's pins and cells change.  Every other cell stays where it is,
+# compare.tcl's plan applied to the start database
+# Only the plan's pins and cells change.  Every other cell stays where it is,
 # and only the nets whose pins change lose their wires and are routed again,
 # with the clock nets of the wide-wire rule.
-source eco/realign/cones.tcl
+source [file join [file dirname [info script]] cones.tcl]
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-foreach lib $::env(REALIGN_LIBS) {
+foreach lib $::env(ECO_LIBS) {
   read_liberty $lib
 }
-read_db $::env(REALIGN_START)
+read_db $::env(ECO_START)
 set block [ord::get_db_block]
 source $platform/setRC.tcl
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 source flow/scripts/route_layers.tcl
 source flow/scripts/route_setup.tcl
-set_thread_count $::env(REALIGN_THREADS)
+set_thread_count $::env(ECO_THREADS)
 
 foreach inst [$block getInsts] {
   set routed([cone_name $inst]) $inst
 }
 set plan {}
-set stream [open $::env(REALIGN_PLAN)]
+set stream [open $::env(ECO_PLAN)]
 while {[gets $stream line] >= 0} {
   lappend plan $line
 }
@@ -48,7 +42,7 @@ foreach step $plan {
   if {[lindex $step 0] eq "remove"} {
     set name [lindex $step 1]
     if {![string match FILLER_* $name]} {
-      error "the patch removes $name, which is not a filler"
+      error "the plan removes $name, which is not a filler"
     }
     odb::dbInst_destroy $routed($name)
     unset routed($name)
@@ -146,12 +140,12 @@ foreach net $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 950 "realign: [llength $touched] nets to route"
+utl::info FLW 950 "edit: [llength $touched] nets to route"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REALIGN_DRC) -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1
 if {[check_antennas]} {
   error "antenna violations on the rerouted nets"
 }
 check_placement
-write_db $::env(REALIGN_OUT)
+write_db $::env(ECO_OUT)

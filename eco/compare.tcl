@@ -1,34 +1,29 @@
-# compare the resynthesized cones with the routed database and write the patch
-#   REALIGN_START   release 1.0's final database
-#   REALIGN_CONES   cones of the resynthesized netlist (dump_cones.tcl)
-#   REALIGN_LIBS    Liberty files, standard cells, pads and SRAM
-#   REALIGN_PLAN    the patch written, for edit.tcl
-#   REALIGN_REPORT  the same for a reader
+# patch plan from the resynthesized cones and the start database
 # Every net of both cones is simulated on the same random leaf values, 2048
 # patterns a net.  A register whose D pin differs has a changed cone.  The
 # patch then gives new values to the inputs of gates that feed only changed
 # registers (a cut), taken from a routed net, a few gates of the resynthesized
 # cone, a product of two routed nets or a tie cell, whichever adds the fewest
 # cells.  A register that no cut mends gets a gate at its D pin, or else its new
-# cone.  The patch is checked on other patterns before it is written, and the
-# equivalence of the final netlist with the resynthesized RTL is proved at
-# sign-off.
+# cone.  The patch is checked on other patterns before it is written.  The
+# patterns are no proof, so the edited netlist must still be proved equivalent
+# to the resynthesized RTL at sign-off.
 package require md5
-source eco/realign/cones.tcl
+source [file join [file dirname [info script]] cones.tcl]
 
 set width 2048
 set mask [expr {(1 << $width) - 1}]
 set leaf_salt ""
 
-foreach lib $::env(REALIGN_LIBS) {
+foreach lib $::env(ECO_LIBS) {
   read_liberty $lib
 }
-read_db $::env(REALIGN_START)
+read_db $::env(ECO_START)
 set block [ord::get_db_block]
 
 # resynthesized cones
 set registers {}
-set stream [open $::env(REALIGN_CONES)]
+set stream [open $::env(ECO_CONES)]
 while {[gets $stream line] >= 0} {
   switch -- [lindex $line 0] {
     register {
@@ -374,7 +369,7 @@ proc realize {net} {
     foreach {input input_net} $inputs {
       lappend connections $input [realize $input_net]
     }
-    set name realign_$::serial
+    set name $::env(ECO_NAME)_$::serial
     incr ::serial
     lappend added [list $name $master $pin $connections $inst]
     set result [list new $name]
@@ -666,13 +661,13 @@ set added {}
 set serial 0
 
 # a cut's value as a reference
-# Tie cells are new and beside their gates: the layout's own tie cells all hold
-# lockup latches' resets, 110 to 310 um from these cones.
+# Tie cells are always new and placed beside their gates.  The layout's own
+# tie cells are not shared, because they can lie far from the cone.
 proc value_reference {value first count} {
   global added serial
   switch -- [lindex $value 1] {
     tie {
-      set name realign_$serial
+      set name $::env(ECO_NAME)_$serial
       incr serial
       if {[lindex $value 2]} {
         lappend added [list $name sg13g2_tiehi L_HI {} $first]
@@ -691,7 +686,7 @@ proc value_reference {value first count} {
       set reference [realize [lindex $value 2]]
     }
     product {
-      set name realign_$serial
+      set name $::env(ECO_NAME)_$serial
       incr serial
       lassign [lindex $value 2] a b
       take $a
@@ -701,7 +696,7 @@ proc value_reference {value first count} {
     }
   }
   if {[lindex $value 3]} {
-    set name realign_$serial
+    set name $::env(ECO_NAME)_$serial
     incr serial
     lappend added [list $name sg13g2_inv_1 Y [list A $reference] $first]
     set reference [list new $name]
@@ -721,7 +716,7 @@ foreach item $chosen {
     continue
   }
   if {[lindex $inverse 1] eq "inverter"} {
-    set name realign_$serial
+    set name $::env(ECO_NAME)_$serial
     incr serial
     lappend added [list $name sg13g2_inv_1 Y [list A $reference] [lindex $opposite 0]]
     set inverted [list new $name]
@@ -794,7 +789,7 @@ if {[llength $products] > 0} {
       set best $pair
     }
   }
-  set product realign_$serial
+  set product $::env(ECO_NAME)_$serial
   incr serial
   lassign $best a b
   lappend added [list $product sg13g2_nand2_1 Y [list A [list routed $a] B [list routed $b]] ""]
@@ -807,7 +802,7 @@ if {[llength $products] > 0} {
     set pin [chain_start [cone_data_pin $routed($name)]]
     set inst [cone_name [$pin getInst]]
     set input [[$pin getMTerm] getName]
-    set gate realign_$serial
+    set gate $::env(ECO_NAME)_$serial
     incr serial
     # or: root | a & b, as root | !nand; and: root & nand
     if {$kind eq "or"} {
@@ -1079,7 +1074,7 @@ foreach item $added {
           break
         }
       }
-      set filler_name FILLER_realign_$fill_serial
+      set filler_name FILLER_$::env(ECO_NAME)_$fill_serial
       incr fill_serial
       lappend fillers_added [list $filler_name $filler_master $from $y $orient]
       set from [expr {$from + $filler_width}]
@@ -1088,7 +1083,7 @@ foreach item $added {
 }
 
 # plan for edit.tcl, report for a reader
-set stream [open $::env(REALIGN_PLAN) w]
+set stream [open $::env(ECO_PLAN) w]
 foreach item $added {
   puts $stream [list add {*}[lrange $item 0 3]]
 }
@@ -1106,7 +1101,7 @@ foreach item $fillers_added {
 }
 close $stream
 
-set stream [open $::env(REALIGN_REPORT) w]
+set stream [open $::env(ECO_REPORT) w]
 puts $stream "registers compared: [llength $registers]"
 puts $stream "registers changed: [llength $changed]"
 puts $stream "registers mended at a cut: [llength $tied_registers]"
