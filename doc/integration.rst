@@ -442,3 +442,140 @@ sign-off does on its own files, and neither netlist was compared with sign-off's
 the RTL. The abstract was read by OpenROAD alone and was not placed in a package or board
 flow. The timing models were compared with the flat analysis at the ``irq`` arc only, and
 hold no ``shift`` or ``capture`` mode.
+
+
+Functional ECOs
+===============
+
+A functional fix can be made on a signed-off database instead of a new run of the flow.
+The patched RTL is resynthesized, the fan-in cones of the registers in the changed modules
+are compared with those of the start database, and only the registers whose cones differ
+are mended. New cells are placed in filler sites beside the logic they serve, and only the
+nets whose pins change are routed again. The tools are in ``eco/`` and the make targets in
+``eco/fix.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tool
+     - Purpose
+   * - ``eco/cones.tcl``
+     - Procedures shared by the other three tools, which trace cones and evaluate cell
+       functions from the Liberty files.
+   * - ``eco/dump_cones.tcl``
+     - Writes the fan-in cones of the changed modules' registers from the resynthesized
+       netlist.
+   * - ``eco/compare.tcl``
+     - Simulates both sets of cones on the same random register values, finds the changed
+       registers and writes the patch plan with its cuts and new cells. The plan is checked
+       on fresh patterns before it is written.
+   * - ``eco/edit.tcl``
+     - Applies the plan to the start database and reroutes the touched nets.
+
+The patterns are no proof of equivalence. Every fix must pass sign-off, whose equivalence
+check compares the edited netlist with the resynthesized RTL.
+
+Layout of a fix
+---------------
+
+A fix has a short name (for example ``realign``), which is given to make as ``FIX``. Its
+inputs are in ``eco/<fix>/`` unless ``FIX_DIR`` names another folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rtl.patch``
+     - The RTL change. It is required, and it is the only patch applied for resynthesis,
+       because a change of the testbench must not move the layout.
+   * - ``model.patch``, ``bench.patch``, ``scripts.patch``
+     - Optional changes to the model, the testbench and the simulation benches under
+       ``scripts/``, applied with the RTL patch to the copy that sign-off reads.
+   * - ``modules.tcl``
+     - Sets ``eco_prefixes``, the instance paths of the changed modules (for example
+       ``u_core/u_regs/``). Only registers under these paths are compared.
+
+Each fix also has its own sign-off configuration, ``signoff/gavdos_dfr_<fix>.toml``. It
+includes the locked limits and the common configuration unchanged, and it reads the design
+from the patched copy (``build/fix/<fix>/src/design.json``) and the layout from the flow
+variant ``<fix>``. Its ``[frozen]`` table names the start database and keeps ports, clock
+tree, placement, pins, pin order and outline. Its goals are its own. They bound the cells
+added, removed and resized and the nets rerouted, set from the plan's report before the
+run, and the slack in every mode and corner against the start database.
+
+New cells are named ``<fix>_<n>`` and the fillers that refill their rows
+``FILLER_<fix>_<n>``. ``FIX`` must not be ``base`` or ``eco``, because the fix writes its
+own flow variant of that name.
+
+Make targets
+------------
+
+The targets are run in this order, and ``signoff run signoff/gavdos_dfr_<fix>.toml`` follows
+``fix-gds``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``fix-src``
+     - The patches applied to a copy of ``rtl/``, ``model/``, ``tb/`` and ``scripts/``
+       under ``build/fix/<fix>/src``, with a ``design.json`` that names the patched sources.
+   * - ``fix-synth``
+     - The RTL patch alone on a copy of ``rtl/``, resynthesized with the flow's settings in
+       the flow variant ``<fix>``.
+   * - ``fix-plan``
+     - The cones and the plan, in ``build/fix/<fix>/plan.txt``, and the report for a reader
+       in ``plan.rpt``.
+   * - ``fix-edit``
+     - The plan applied and routed, written as the variant's ``6_1_fill.odb`` with the start
+       database's constraints.
+   * - ``fix-final``
+     - The flow's final stage on the variant.
+   * - ``fix-gds``
+     - Seal ring and fill, as for the release.
+   * - ``fix-views``
+     - The hand-off views under ``build/views/<fix>``, each read back once.
+       ``fix-views-spef-check`` compares their SPEF files with sign-off's.
+
+The start database is the final database of the flow's repair variant
+(``build/orfs/results/ihp-sg13g2/gavdos_dfr/eco/6_final.odb``). Another one can be given as
+``FIX_START``, with its constraints beside it under the same name. The patches are applied
+to the project tree unless ``FIX_TREE`` names another tree, which must hold the RTL that the
+start database was built from.
+
+Release 1.1
+-----------
+
+Release 1.1 was made in this way, as the fix ``realign`` on release 1.0's final database.
+Its patches and ``modules.tcl`` are kept at tag 1.1 under ``eco/realign/`` and can be read
+with ``git show 1.1:eco/realign/rtl.patch``. Release 2.0 carries release 1.1's change in its
+RTL, so these patches no longer apply to the project tree. To rebuild the fix, they are
+copied into a folder given as ``FIX_DIR``, ``realign_prefixes`` in ``modules.tcl`` is
+renamed ``eco_prefixes``, and ``FIX_TREE`` names a tree of tag 1.0. On those inputs the
+tools give release 1.1's plan exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+   * - Registers compared, changed
+     - 847, 14
+   * - Changed registers
+     - ``discard_pulse`` and ``discards_owed[1:0]`` in each channel's frame state,
+       ``cmd_rdata[1:0]`` in the register block
+   * - Cuts, cells added
+     - 6, 16
+   * - Nets rerouted
+     - 75
+
+Spare cells
+-----------
+
+Release 2.0 has spare cells in clusters named ``spare_*``, with their inputs tied low and
+their outputs unloaded. ``eco/edit.tcl`` does not use them. It places every new cell in
+filler sites and does not reconnect spares, so every fix made with it changes the base
+layers. A metal-only fix needs an edit step that maps the plan's new cells onto spares of
+the same function and connects them in metal only. That step has not been written.
