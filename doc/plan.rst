@@ -589,7 +589,8 @@ The MISR of channel c belongs to group c. Shared ``core_clk`` flops are moved be
 groups by count until each group holds a quarter of the flops within 2%. All flip-flops are
 scan flops (mux-D scan cells) except the phase counter, the scan-enable registers and the
 first stages of the synchronizers (Digital Systems Testing: Techniques and Examples,
-section 9.5).
+section 9.5). The unused flip-flops of the spare cells are on no chain
+(section Spare cells).
 
 Eight chains, two per group, are stitched by placement within their group, and their
 lengths agree within 5%. A chain does not pass from one group into another. Where a chain

@@ -5,7 +5,9 @@ Gavdos-DFR scan specification
 Gavdos-DFR has full scan with mux-D scan flops (``sg13g2_sdfrbpq_1``, sized up to
 ``sg13g2_sdfrbpq_2`` where repair needs it). Every flip-flop is a scan flop except the
 two-bit phase counter, the scan-state register and the first stages of the synchronizers
-(``stage1``), which makes 21 flops in the final database of run 16. The scan flops form eight
+(``stage1``), which makes 21 flops in the final database of run 16. The flip-flops of the spare
+cell clusters (``spare_*``, Gavdos-DFR specification, section Spare cells) are unused, held in
+reset, and on no chain. The scan flops form eight
 chains, two in each of the four scan groups, and a group is the set of flops clocked by one
 group clock gate (``u_core/u_clock_reset/u_gate_<g>/u_cell``), directly or through one of the
 test clock muxes. The flops are swapped for scan flops after the floorplan, and the chains are

@@ -188,7 +188,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$enable_cell eq "NULL"} {
-  utl::error FLW 923 "no scan enable buffer u_core/u_clock_reset/u_scan_enable/u_cell"
+  utl::error FLW 927 "no scan enable buffer u_core/u_clock_reset/u_scan_enable/u_cell"
 }
 set scan_enable_pin [$enable_cell findITerm X]
 set scan_enable_net [$scan_enable_pin getNet]
@@ -219,7 +219,7 @@ foreach flop $flops {
   }
 }
 if {$capture_count != 768} {
-  utl::error FLW 925 "$capture_count SRAM capture registers found, 768 expected"
+  utl::error FLW 926 "$capture_count SRAM capture registers found, 768 expected"
 }
 utl::info FLW 925 "$capture_count SRAM capture registers take test_mode as scan enable"
 
