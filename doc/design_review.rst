@@ -15,7 +15,10 @@ whole ``make signoff`` (record of runs 15 and 16 in ``runs/``). Rows EC-1 onward
 the review of the functional ECO realign (release 1.1, Gavdos-DFR interface specification,
 section Releases), whose cases were worked through the patched RTL cycle by cycle, in a
 bench of the frame state alone and at the chip's pins. Their tests are those of the patched
-testbench, which keeps the released bench's twelve runs.
+testbench, which keeps the released bench's twelve runs. Rows RS-1 onwards come from the
+review of release 2.0's scan and spare-cell changes (Gavdos-DFR scan specification, section
+SRAM capture registers, and Gavdos-DFR specification, section Spare cells), worked on the
+databases of trial run 18a and on a rebuild of its clock-tree stage with 46 clusters.
 
 .. list-table::
    :header-rows: 1
@@ -351,6 +354,54 @@ testbench, which keeps the released bench's twelve runs.
      - Each changed row names the release that it applies to, and the interface
        specification gains section Releases.
      - The changed rows, read against the RTL patch
+
+   * - RS-1
+     - The stitch used message FLW 925 both for the error on a wrong capture-register count
+       and for the line that reports 768 of them, so a stitch that finds 767 registers and
+       a good one leave the same message number in the placement log. The error and the
+       line of FLW 923 shared a number in the same way.
+     - Minor
+     - Each error has a number of its own (FLW 926 for the count, FLW 927 for a missing
+       scan enable buffer).
+     - The placement log of run 18, ``make signoff`` (FLW-0925 and FLW-0923 are information
+       lines only)
+   * - RS-2
+     - The specification's section Test modes and the scan specification named the phase
+       counter, the scan-enable registers and the first synchronizer stages as the only
+       flip-flops off the chains. The 46 spare ``sg13g2_dfrbp_1`` are on no chain either,
+       so a netlist holds 67 non-scan flip-flops where 21 are named.
+     - Minor
+     - Both documents name the spare flip-flops as unused, held in reset and on no chain.
+     - ``make spare-cells`` on run 18's final database (no spare is a scan flop)
+   * - RS-3
+     - The section Spare cells includes ``spare_cells.rst``, which only ``make spare-map``
+       writes from a final database, so at the commit that run 18 was built from the
+       specification does not render.
+     - Minor
+     - The table written by ``make spare-map`` from run 18's final database is committed.
+     - ``make spare-map`` on run 18's final database
+
+Cases of the release 2.0 review worked through without a fault. At the capture pulse a
+capture register is one more shift stage of its chain. Chains never leave a group and every
+flop of a group pulses on the same edge in shift and capture, so it takes its predecessor's
+pre-capture bit whether that is a flop on the scan-enable buffer, another capture register or
+a flop behind a lockup latch, whose gate is high through the pulse. A copy rewired with a
+capture register at position 1 of chain 2 and another behind a lockup latch of chain 6 passes
+the chain check and the shift simulation with four seeds and ``dmd_data[7:0]`` at 00 and FF
+in the capture cycle. The kit's setup and hold checks on ``D`` and ``SCD`` carry no
+condition, so OpenSTA times both pins of every scan flop in every mode, and nothing became
+timed or untimed in capture. Case analysis carries ``test_mode`` through
+``u_capture_scan_enable`` and its tree (``SCE`` 1 in shift and capture, 0 in func), so the new
+enable is timed only by the flow's constraints, and repair put no delay cell on it. The shift
+IR bench never captures, and in capture the 768 load random bits in every release (release
+1.1 from the held output of a disabled macro), so the unmeasured capture current is as it
+was. Every tree cell but the ``dmd_clk`` inverter is fixed before the spares are placed, no
+spare moved a scan flop or a clock cell, and the trial's detailed route ended with no
+violation and no antenna violation. Each cluster has five ties of its own with at most seven
+loads, and the longest tie net spans 58.5 um. In func and in the BIST ``test_mode`` is 0, so
+the 768 load ``A_DOUT`` as before, the MISR still reads ``capture_or``, and holding
+``test_mode`` at 0 for equivalence also holds the new enable. The spare flip-flops' clock pins
+have no clock, which the sign-off constraint check skips as constant.
 
 Cases of the ECO review worked through without a fault: a cut in the cycle after a long
 last interval met a missing strobe, while a discard is owed (``framing``, 2 counted); ALIGN
