@@ -27,6 +27,10 @@ mkdir -p "$work"
 # mend; the MAC bus's nets are routed again in rounds 7 and 10 and the
 # test-mode rounds leave them alone, so they are judged once, in the last func
 # round at the fast corner.
+# Rounds 18 and 19 buffer, after the last routing, the nets that the routed
+# extraction shows over the slew or capacitance limits, and route them: on trial
+# run 18a the antenna diodes of round 17 took one buf_1's net to 304.5 fF of its
+# 300 fF at sign-off, after round 11 had judged it under the limit.
 # ECO_FROM=N starts at round N, with IN the database that round N-1 wrote.
 # name  sdc  corners  steps  setup_margin  hold_margin
 rounds=(
@@ -47,6 +51,8 @@ rounds=(
   "15_capture_slow flow/sdc/capture.sdc slow setup,hold 0.1 0.05"
   "16_capture_fast flow/sdc/capture.sdc fast hold 0.0 0.05"
   "17_route flow/sdc/func.sdc slow route 0.0 0.0"
+  "18_func_slow flow/sdc/func.sdc slow electrical 0.0 0.0"
+  "19_route flow/sdc/func.sdc slow route 0.0 0.0"
 )
 
 current=$in

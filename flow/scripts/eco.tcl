@@ -205,17 +205,47 @@ if {"electrical" in $steps} {
       }
     }
     if {$excess > 0.0} {
-      lappend over [list $net $driver $worst]
+      lappend over [list $net $driver "loads at [format %.2f $worst] ns of slew"]
     }
   }
+
+  # drivers over their capacitance limit
+  # A small driver can stay under the slew limit with a long net and still exceed
+  # its Liberty capacitance (a buf_1 read 304.5 fF of 300 at sign-off on trial run
+  # 18a), so each driver that the routed extraction shows over its limit takes
+  # the same buffer.  Pads are left out, since their board load is judged apart.
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin_name limit load slack]} {
+      continue
+    }
+    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {[llength $pins] != 1} {
+      utl::warn FLW 954 "capacitance violator $pin_name not found"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pins]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isPad] || [[[$iterm getInst] getMaster] isBlock]
+        || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [lsearch -exact [lmap entry $over {lindex $entry 0}] $net] >= 0} {
+      continue
+    }
+    lappend over [list $net $iterm "driver at $load of $limit pF"]
+  }
+
   set buffered 0
   foreach entry $over {
-    lassign $entry net driver worst
+    lassign $entry net driver reason
     lassign [$driver getAvgXY] ok x y
     insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 \
       -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
       -buffer_name electrical_$buffered -net_name electrical_net_$buffered
-    utl::info FLW 952 "[$net getName]: loads at [format %.2f $worst] ns of slew take a buffer at the driver"
+    utl::info FLW 952 "[$net getName]: $reason, takes a buffer at the driver"
     incr buffered
   }
   utl::info FLW 953 "$buffered long nets buffered at their drivers"
