@@ -11,12 +11,17 @@ the views that are handed over for integration.
 Release
 =======
 
-Release 1.0 is commit df5e635. Run 16, ``make signoff`` from a clean checkout at that
-commit, gave SIGNOFF PASS at ``gavdos_dfr`` with every one of the project's own measurements
-passing, and ``signoff run --release`` on the same checkout passed too (record of runs 15 and
-16 in ``runs/``). The views described below were built and read back from run 16's final
-database. Later commits add the run's record, reports, pictures and documents; none changes a
-file that the flow reads.
+Release 2.0 is commit 419490b (tag 2.0). Run 18, ``make signoff`` from a clean checkout at
+that commit, gave SIGNOFF PASS at ``gavdos_dfr`` with every one of the project's own
+measurements passing, and ``signoff run --release`` on the same checkout passed too (record
+``runs/012_release_2_0.rst``). The views described below were built and read back from run
+18's final database. Later commits add the run's record, reports, pictures and documents, and
+none changes a file that the flow reads.
+
+Releases 1.0 (tag 1.0, run 16) and 1.1 (tag 1.1, run 17, the functional ECO ``realign`` on
+release 1.0's database) are built from their own tags. Release 2.0 has release 1.1's function
+and ports, its ID reads 0xDF03, its test mode captures no unknown bit behind the SRAMs, and
+its rows hold spare cells (Gavdos-DFR interface specification, section Releases).
 
 
 Board
@@ -39,7 +44,8 @@ Start-up
 2. Release ``rst_n``. Each clock domain leaves reset after two edges of its own clock. The SPI
    domain needs two ``spi_sclk`` rising edges with ``spi_csn`` high before the first
    transaction is accepted.
-3. Read ID to check the SPI link. Release 1.1 reads 0xDF02, release 1.0 reads 0xDF01.
+3. Read ID to check the SPI link. Release 2.0 reads 0xDF03, release 1.1 0xDF02 and release
+   1.0 0xDF01.
 4. Write FRAME and CHANNEL_CONFIG, then IRQ_ENABLE. The reset values give K = 32, C = 2,
    R = 32 and T = 0, so an unconfigured part already drains the peak workload.
 5. Each channel waits for its next strobe, which becomes interval 0 of its first frame.
@@ -89,15 +95,6 @@ reads every one back. None of them is committed.
 
    make gds
    make views
-
-Release 1.1's views come from the final database and layout of the flow variant
-``realign``, the ECO on release 1.0's, and ``make realign-views`` writes them under
-``build/views/realign`` in the same way. ``make views`` with the default output folder
-builds both. ``make realign-views-spef-check`` compares their
-SPEF files with the ECO's sign-off parasitics. Against release 1.0's views, the netlist,
-GDS and SPEF files carry the ECO's 16 cells and rerouted nets, the SDC files are the same,
-the LEF differs only in obstruction shapes of the rerouted wires, and the Liberty models
-differ in the fifth digit of a few arcs (run 17a, ``runs/011_realign_eco.rst``).
 
 The target runs no flow step. It stops with a message when the final database or the layout
 is missing, when the layout has no seal ring and fill, or when the layout is newer than its seal
@@ -214,8 +211,9 @@ Netlists
 
 ``gavdos_dfr.v`` holds every cell with a timing view. The physical cells are removed by their
 LEF class: bond pads (COVER), pad-ring corners and fillers (PAD SPACER), and fillers and
-decaps (CORE SPACER). Antenna diodes and tie cells stay, because the diodes load their nets
-and their pins are in the SPEF.
+decaps (CORE SPACER). Antenna diodes, tie cells and the spare cells stay, because the diodes
+load their nets and their pins are in the SPEF, and a later fix connects the spares. The spare
+cells' outputs are unconnected, so each is a driver without parasitics.
 
 ``gavdos_dfr.pg.v`` adds the supply ports ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` and keeps
 every cell. The kit's standard-cell Liberty has no ``pg_pin`` groups, so OpenSTA reports each
@@ -232,7 +230,7 @@ Abstract
 
 ``gavdos_dfr.lef`` is a CLASS BLOCK macro of the die's outline, 3,436 by 3,436 µm. Each signal port has one pin on
 its bond pad, and each supply port has one PORT on each of its bond pads. The pins are the
-70 µm squares of the pads' top layer, TopMetal2, and each of the 75 pin rectangles of run 16
+70 µm squares of the pads' top layer, TopMetal2, and each of the 75 pin rectangles of run 18
 coincides with a bond pad. The supply pins carry ``USE POWER`` or ``USE GROUND`` with
 ``DIRECTION INPUT``, as the database holds them. The obstructions cover the shapes on Metal1 to
 TopMetal2, written without the tool's bloat options.
@@ -345,35 +343,34 @@ own result line.
        clocks propagated and asynchronous, zero input and output delays and 10 pF loads.
        Fails unless ``irq`` has its clock-to-output arc.
 
-The figures below are the readback of run 16's final database and layout, the database of
-release 1.0 (``make views`` with ``VIEWS_FINAL`` set to that run's ``eco`` folder).
+The figures below are the readback of run 18's final database and layout, the database of
+release 2.0 (``make views`` in run 18's checkout).
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - View
-     - Run 16
+     - Run 18
    * - Layout
-     - Top cell ``gavdos_dfr`` alone, 247 cells, 57 layers, bounding box 0 to 3436 µm in x
+     - Top cell ``gavdos_dfr`` alone, 251 cells, 57 layers, bounding box 0 to 3436 µm in x
        and y, 24 seal ring shapes, fill on nine layers
    * - Abstract
      - 3436 by 3436 µm, 51 pins on TopMetal2: 21 signal inputs, 26 outputs, ``VDD`` and
-       ``VSS`` on 5 pads each, ``IOVDD`` and ``IOVSS`` on 9 pads each, and 14,572
+       ``VSS`` on 5 pads each, ``IOVDD`` and ``IOVSS`` on 9 pads each, and 14,928
        obstruction rectangles on Metal1 to TopMetal2
    * - ``gavdos_dfr.v``
-     - 38,355 instances of 57 cells, all with Liberty. 47 drivers without parasitics: 21
-       input ports and 26 output pads
+     - 39,100 instances of 61 cells, all with Liberty. 783 drivers without parasitics: 21
+       input ports, 26 output pads and the 736 open outputs of the spare cells
    * - ``gavdos_dfr.pg.v``
-     - 305,074 instances of 69 cells, 342 of them without Liberty (75 bond pads, 4 corners,
-       263 pad fillers). 51 drivers without parasitics, the four supply ports added
+     - 305,153 instances of 73 cells, 342 of them without Liberty (75 bond pads, 4 corners,
+       263 pad fillers). 787 drivers without parasitics, the four supply ports added
    * - SPEF
-     - 38,603 nets, 671.124 pF at the slow corner, 599.218 pF typical, 527.311 pF fast. Each
-       file equals sign-off's SPEF of run 16 net by net (``make views-spef-check``), and the
-       files differ only in their date line
+     - 38,654 nets, 673.959 pF at the slow corner, 601.749 pF typical, 529.539 pF fast. Each
+       file equals sign-off's SPEF of run 18 net by net (``make views-spef-check``)
    * - Models
-     - 78 arc sets each. ``irq`` at 10 pF, from ``core_clk``: 6.743 to 7.067 ns slow,
-       4.034 to 4.441 ns typical, 2.721 to 3.113 ns fast
+     - 78 arc sets each. ``irq`` at 10 pF, from ``core_clk``: 6.694 to 7.026 ns slow,
+       4.015 to 4.430 ns typical, 2.717 to 3.117 ns fast
 
 Timing of ``gavdos_dfr.v`` with the SDC and SPEF views, worst slack in ns. The max column
 takes setup, recovery and path-delay checks together, the min column hold and removal.
@@ -389,51 +386,51 @@ takes setup, recovery and path-delay checks together, the min column hold and re
      - Min
    * - func
      - slow
-     - 0.264
+     - 0.607
      - 0
-     - 0.156
+     - 0.173
    * - func
      - typical
-     - 3.611
+     - 3.622
      - 0
-     - 0.095
+     - 0.098
    * - func
      - fast
-     - 5.074
+     - 5.070
      - 0
-     - 0.050
+     - 0.052
    * - shift
      - slow
-     - 0.325
+     - 0.663
      - 0
-     - 0.363
+     - 0.358
    * - shift
      - typical
-     - 2.443
+     - 2.620
      - 0
-     - 0.206
+     - 0.203
    * - shift
      - fast
-     - 3.545
+     - 3.647
      - 0
-     - 0.073
+     - 0.092
    * - capture
      - slow
-     - 0.325
+     - 0.663
      - 0
-     - 0.344
+     - 0.358
    * - capture
      - typical
-     - 2.443
+     - 2.620
      - 0
-     - 0.193
+     - 0.203
    * - capture
      - fast
-     - 3.545
+     - 3.647
      - 0
-     - 0.073
+     - 0.092
 
-These equal sign-off's worst setup and hold of run 16 in every mode at every corner, to the
+These equal sign-off's worst setup and hold of run 18 in every mode at every corner, to the
 rounding of the readback. The ``gavdos_dfr.pg.v`` readback gives the same ``func`` slacks at
 the slow corner.
 

@@ -5,7 +5,7 @@ Gavdos-DFR scan specification
 Gavdos-DFR has full scan with mux-D scan flops (``sg13g2_sdfrbpq_1``, sized up to
 ``sg13g2_sdfrbpq_2`` where repair needs it). Every flip-flop is a scan flop except the
 two-bit phase counter, the scan-state register and the first stages of the synchronizers
-(``stage1``), which makes 21 flops in the final database of run 16. The flip-flops of the spare
+(``stage1``), which makes 21 flops in the final database of run 18. The flip-flops of the spare
 cell clusters (``spare_*``, Gavdos-DFR specification, section Spare cells) are unused, held in
 reset, and on no chain. The scan flops form eight
 chains, two in each of the four scan groups, and a group is the set of flops clocked by one
@@ -188,7 +188,7 @@ cycle are numbered 1 to 4, and edge 4 also starts the next cycle.
 
 Each input changes once a tester cycle, 0 to 4 ns after the ``core_clk`` edge that starts the
 cycle at the pin (2 ns in the shift simulation). A group clock reaches its flops 2.1 to 2.5 ns
-after the ``core_clk`` pin edge at the slow corner (run 16, ``make clock-tree``), later than
+after the ``core_clk`` pin edge at the slow corner (run 18, ``make clock-tree``), later than
 an input that changes right after that edge. The scan inputs and the functional inputs that
 capture samples therefore carry hold delay in front of their first flops, which the repair
 rounds insert against the shift and capture constraints.
@@ -202,7 +202,7 @@ outputs), which the constraints do not cover and which applies to the zero-delay
 only.
 
 The scan-state register samples ``scan_en`` at edge 4 of every cycle and sets the state of the
-next cycle. One pattern takes N + 3 tester cycles, N being the longest chain (731 in run 16).
+next cycle. One pattern takes N + 3 tester cycles, N being the longest chain (731 in run 18).
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +238,7 @@ the N shifts of a load, position p of a chain (counted from the scan input) hold
 applied in shift N + 1 - p. In the unload, the strobe of shift j shows position L + 1 - j of a
 chain of length L, and for a chain shorter than N the last N - L strobes show bits of the new
 load. Each group has at least a whole tester cycle (39 ns) between its last shift and the
-capture and between the capture and its first shift. A pattern of run 16 takes 734 tester
+capture and between the capture and its first shift. A pattern of run 18 takes 734 tester
 cycles, or 28.7 us.
 
 At the capture pulse a flop on the scan-enable buffer loads its ``D``. The 768 SRAM capture
@@ -354,17 +354,19 @@ every rising ``core_clk`` edge of the protocol. The kit's models have zero delay
 script gives the flop and latch outputs 0.1 ns in a copy of the models. Without that, a flop
 behind a deeper clock branch would sample the new value of its neighbour.
 
-.. list-table:: Results on the final database of run 16
+.. list-table:: Results on the final databases of runs 18 (release 2.0) and 17 (release 1.1)
    :header-rows: 1
    :widths: 26 74
 
    * - Check
      - Result
-   * - Chain check
-     - Passed with ``SCAN_ENABLE_RULE=release1``. 8 chains of 730 and 731 flops, groups within
-       0.05% of a quarter.
-   * - Shift simulation
-     - Failed with ``SCAN_ENABLE_RULE=release1``. 2,198 tester cycles (85.8 us), reset, flush,
-       load and capture of 5,843 bits each with no bit, ``SCE``, pulse, SRAM-enable or
-       ``rst_n`` error, and 768 unknown bits, one for each capture register, which release 1
-       leaves on the scan-enable buffer.
+   * - Chain check, run 18
+     - Passed. 8 chains of 730 and 731 flops, groups within 0.05% of a quarter, 768 capture
+       registers with ``SCE`` from ``test_mode``.
+   * - Shift simulation, run 18
+     - Passed. 2,198 tester cycles (85.8 us), reset, flush, load and capture of 5,843 bits
+       each, 768 of the captured bits from capture registers, with no bit, ``SCE``, pulse,
+       SRAM-enable or ``rst_n`` error and no unknown bit.
+   * - Shift simulation, run 17, with ``SCAN_ENABLE_RULE=release1``
+     - Failed, as it must. The same counts with no bit error, and 768 unknown bits, one for
+       each capture register, which release 1.1 leaves on the scan-enable buffer.

@@ -189,7 +189,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# logic cells as scripts/utilization.tcl counts them, tree and delay cells aside
+# logic cells as scripts/utilization.tcl counts them, less its antenna diodes
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [plain_name $inst]
