@@ -270,6 +270,15 @@ protocol, so the capture pulse shifts these registers once more. In functional m
      - At position p > 1, the value of position p - 1 before the pulse, which is the bit
        applied in load shift N + 2 - p. At position 1, the scan input in the capture cycle.
 
+In the sign-off modes the case analysis on ``test_mode`` reaches these ``SCE`` pins through
+``u_capture_scan_enable`` and its buffers, 0 in ``func`` and 1 in ``shift`` and ``capture``, so
+the mode constraints need no statement of their own for the new enable, and the crossing check
+sees a constant. ``func`` therefore times the path from ``A_DOUT`` into ``D`` as before, and
+``capture`` times the ``SCD`` path from the chain neighbour as ``shift`` does. The flow's
+constraints leave ``test_mode`` free with its input delay against ``core_clk``, so the enable
+tree is timed as a one-period path like the scan-enable tree. Repair put no delay cell on it
+in run 18.
+
 A lockup latch between the two positions holds the earlier flop's value through the pulse, so
 it does not change the rule. Where a capture register is at position 1, the scan input of its
 chain must be held at a defined value through the capture cycle.
