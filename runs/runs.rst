@@ -168,3 +168,22 @@ Runs
      - LVS and DRC pass
      - 675,351 (51.4% with SRAMs)
      - 011_realign_eco
+   * - Run 18a, release 2.0 trial with 36 spare clusters, working tree
+     - GDS; sign-off's layout and timing checks only (netlist checks stopped on the tie-net
+       names)
+     - +0.366 (func, slow)
+     - 0
+     - +0.052 (func, fast)
+     - 0
+     - DRC and LVS pass; one pin over capacitance (304.5 fF of 300)
+     - 682,196 (51.5% with SRAMs)
+     - 012_release_2_0
+   * - Run 18, ``make signoff`` from a clean checkout at 419490b: release 2.0
+     - GDS, whole sign-off (PASS), every own measurement passes
+     - +0.607 (func, slow)
+     - 0
+     - +0.052 (SRAM ``A_DIN``, func, fast)
+     - 0
+     - LVS and DRC pass
+     - 684,384 (51.5% with SRAMs)
+     - 012_release_2_0
