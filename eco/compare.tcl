@@ -629,10 +629,12 @@ proc check_plan {} {
 set check_mask [expr {(1 << 65536) - 1}]
 
 set excluded {}
+set without_product {}
 for {set attempt 1} {1} {incr attempt} {
 array unset planned
 array unset realized
 set chosen {}
+set singles {}
 set tied_registers {}
 foreach item [lsort -command cut_order $priced] {
   if {[lsearch -exact $excluded $item] >= 0} {
@@ -729,11 +731,21 @@ foreach item $chosen {
   }
 }
 
-# registers that no tie mends: the old cone stays and one gate at the D pin
-# adds or removes the new terms, a product of two routed nets shared by every
-# such register; else the new cone is built
+# registers that no tie mends: a net that the patch already makes with the new
+# function, else the old cone stays and one gate at the D pin adds or removes
+# the new terms with one routed net, or with a product of two routed nets
+# shared by every such register; else the new cone is built
 proc covers {set within} {
   return [expr {($set & $within) == $set}]
+}
+proc made_reference {value} {
+  global realized
+  foreach net [lsort [array names realized]] {
+    if {[new_value $net] == $value && [lindex $realized($net) 0] eq "new"} {
+      return $realized($net)
+    }
+  }
+  return ""
 }
 set products {}
 set rebuilt {}
@@ -743,6 +755,16 @@ foreach name $changed {
   }
   set old $old_values($changed_data($name))
   set new [new_value $new_register($name)]
+  set made [made_reference $new]
+  if {$made ne ""} {
+    set pin [chain_start [cone_data_pin $routed($name)]]
+    lappend plan [list connect [cone_name [$pin getInst]] [[$pin getMTerm] getName] $made]
+    continue
+  }
+  if {[lsearch -exact $without_product $name] >= 0} {
+    lappend rebuilt $name
+    continue
+  }
   set on [expr {$new & ($mask ^ $old)}]
   set off [expr {$old & ($mask ^ $new)}]
   if {$on != 0 && $off != 0} {
@@ -755,6 +777,32 @@ foreach name $changed {
     if {[covers $delta $old_values($net)]} {
       lappend covering $net
     }
+  }
+
+  # or: root | net with the new terms and no others; and: root & net that
+  # keeps the new function and clears the removed terms
+  set single ""
+  foreach net $covering {
+    if {[room $net] <= 0} {
+      continue
+    }
+    if {($on != 0 && [covers $old_values($net) $new]) || ($off != 0 && [covers $new $old_values($net)] && ($old_values($net) & $off) == 0)} {
+      set single $net
+      break
+    }
+  }
+  if {$single ne ""} {
+    take $single
+    set pin [chain_start [cone_data_pin $routed($name)]]
+    set inst [cone_name [$pin getInst]]
+    set input [[$pin getMTerm] getName]
+    set gate $::env(ECO_NAME)_$serial
+    incr serial
+    set master [expr {$on != 0 ? "sg13g2_or2_1" : "sg13g2_and2_1"}]
+    lappend added [list $gate $master X [list A [list root $inst $input] B [list routed $single]] $name]
+    lappend plan [list connect $inst $input [list new $gate]]
+    lappend singles $name
+    continue
   }
   set found {}
   foreach a $covering {
@@ -837,6 +885,12 @@ foreach item $chosen {
     }
   }
 }
+# a gate at the D pin whose net matched the first patterns by chance
+foreach name $failed {
+  if {[lsearch -exact $tied_registers $name] < 0 && [lsearch -exact $without_product $name] < 0} {
+    lappend without_product $name
+  }
+}
 }
 
 # nets whose pins change, and gates left without a load
@@ -895,189 +949,196 @@ foreach net [$block getNets] {
 }
 set routes [expr {[llength $touched] + [llength $added] + $clock_nets}]
 
-# places beside the cones
-# A new cell goes to the filler run nearest the middle of the cells that it
-# connects, within ten rows.  The fillers under it are removed and the rest of
-# their span is filled again, largest filler first, as the flow fills.
-set new_names {}
-foreach item $added {
-  lappend new_names [lindex $item 0]
-}
-proc neighbour_points {name} {
-  global added resolved routed block
-  set points {}
-  foreach item $added {
-    lassign $item cell master pin connections
-    if {$cell eq $name} {
-      foreach {input reference} $connections {
-        switch -- [lindex $reference 0] {
-          routed {
-            lassign [cone_driver [$block findNet [lindex $reference 1]]] kind object
-            if {$kind eq "iterm"} {
-              lappend points [list inst [$object getInst]]
-            }
-          }
-          root { lappend points [list inst $routed([lindex $reference 1])] }
-          new { lappend points [list new [lindex $reference 1]] }
-        }
-      }
-    }
-    foreach {input reference} $connections {
-      if {$reference eq [list new $name]} {
-        lappend points [list new $cell]
-      }
-    }
-  }
-  foreach step $resolved {
-    lassign $step - gate pin reference
-    if {$reference eq [list new $name]} {
-      lappend points [list inst $routed($gate)]
-    }
-  }
-  return $points
-}
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-array set target {}
-for {set pass 0} {$pass < 3} {incr pass} {
-  foreach name $new_names {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach point [neighbour_points $name] {
-      lassign $point kind object
-      if {$kind eq "inst"} {
-        lassign [centre $object] x y
-      } elseif {[info exists target($object)]} {
-        lassign $target($object) x y
-      } else {
-        continue
-      }
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
-    }
-    if {$count > 0} {
-      set target($name) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    }
-  }
-}
-
-# filler runs near the targets, by row
-set rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set near 0
-  foreach name $new_names {
-    if {abs([lindex $target($name) 1] - [$box yMin]) < 30000} {
-      set near 1
-    }
-  }
-  if {$near} {
-    lappend rows $row
-    set row_fillers([$box yMin]) {}
-  }
-}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-    set y [lindex [$inst getLocation] 1]
-    if {[info exists row_fillers($y)]} {
-      lappend row_fillers($y) [list [lindex [$inst getLocation] 0] [[$inst getMaster] getWidth] $inst]
-    }
-  }
-}
+# places beside the cones, unless the new gates are to be made from spare cells
+# by spares.tcl, which holds every net that the patch does not touch
+set spares [expr {[info exists ::env(ECO_TARGET)] && $::env(ECO_TARGET) eq "spares"}]
 set removed_fillers {}
 set fillers_added {}
 set placements {}
-set fill_serial 0
-set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-foreach item $added {
-  lassign $item name master
-  set width [[[ord::get_db] findMaster $master] getWidth]
-  lassign $target($name) target_x target_y
-  set best ""
-  foreach row $rows {
-    set row_box [$row getBBox]
-    set y [$row_box yMin]
-    set height [expr {[$row_box yMax] - $y}]
-    set site [[$row getSite] getWidth]
-    set runs {}
-    set run {}
-    foreach filler [lsort -integer -index 0 $row_fillers($y)] {
-      lassign $filler x filler_width inst
-      if {[llength $run] > 0 && [lindex $run 1] == $x} {
-        lset run 1 [expr {$x + $filler_width}]
-        lset run 2 end+1 $filler
-      } else {
-        if {[llength $run] > 0} {
-          lappend runs $run
+if {$spares} {
+  set routes [expr {[llength $touched] + [llength $added]}]
+} else {
+  # places beside the cones
+  # A new cell goes to the filler run nearest the middle of the cells that it
+  # connects, within ten rows.  The fillers under it are removed and the rest of
+  # their span is filled again, largest filler first, as the flow fills.
+  set new_names {}
+  foreach item $added {
+    lappend new_names [lindex $item 0]
+  }
+  proc neighbour_points {name} {
+    global added resolved routed block
+    set points {}
+    foreach item $added {
+      lassign $item cell master pin connections
+      if {$cell eq $name} {
+        foreach {input reference} $connections {
+          switch -- [lindex $reference 0] {
+            routed {
+              lassign [cone_driver [$block findNet [lindex $reference 1]]] kind object
+              if {$kind eq "iterm"} {
+                lappend points [list inst [$object getInst]]
+              }
+            }
+            root { lappend points [list inst $routed([lindex $reference 1])] }
+            new { lappend points [list new [lindex $reference 1]] }
+          }
         }
-        set run [list $x [expr {$x + $filler_width}] [list $filler]]
+      }
+      foreach {input reference} $connections {
+        if {$reference eq [list new $name]} {
+          lappend points [list new $cell]
+        }
       }
     }
-    if {[llength $run] > 0} {
-      lappend runs $run
+    foreach step $resolved {
+      lassign $step - gate pin reference
+      if {$reference eq [list new $name]} {
+        lappend points [list inst $routed($gate)]
+      }
     }
-    foreach run $runs {
-      lassign $run start end members
-      if {$end - $start < $width} {
+    return $points
+  }
+  proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  array set target {}
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach name $new_names {
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach point [neighbour_points $name] {
+        lassign $point kind object
+        if {$kind eq "inst"} {
+          lassign [centre $object] x y
+        } elseif {[info exists target($object)]} {
+          lassign $target($object) x y
+        } else {
+          continue
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+      if {$count > 0} {
+        set target($name) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      }
+    }
+  }
+
+  # filler runs near the targets, by row
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set near 0
+    foreach name $new_names {
+      if {abs([lindex $target($name) 1] - [$box yMin]) < 30000} {
+        set near 1
+      }
+    }
+    if {$near} {
+      lappend rows $row
+      set row_fillers([$box yMin]) {}
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      set y [lindex [$inst getLocation] 1]
+      if {[info exists row_fillers($y)]} {
+        lappend row_fillers($y) [list [lindex [$inst getLocation] 0] [[$inst getMaster] getWidth] $inst]
+      }
+    }
+  }
+  set fill_serial 0
+  set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  foreach item $added {
+    lassign $item name master
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    lassign $target($name) target_x target_y
+    set best ""
+    foreach row $rows {
+      set row_box [$row getBBox]
+      set y [$row_box yMin]
+      set height [expr {[$row_box yMax] - $y}]
+      set site [[$row getSite] getWidth]
+      set runs {}
+      set run {}
+      foreach filler [lsort -integer -index 0 $row_fillers($y)] {
+        lassign $filler x filler_width inst
+        if {[llength $run] > 0 && [lindex $run 1] == $x} {
+          lset run 1 [expr {$x + $filler_width}]
+          lset run 2 end+1 $filler
+        } else {
+          if {[llength $run] > 0} {
+            lappend runs $run
+          }
+          set run [list $x [expr {$x + $filler_width}] [list $filler]]
+        }
+      }
+      if {[llength $run] > 0} {
+        lappend runs $run
+      }
+      foreach run $runs {
+        lassign $run start end members
+        if {$end - $start < $width} {
+          continue
+        }
+        set x [expr {$target_x - $width / 2}]
+        set x [expr {max($start, min($x, $end - $width))}]
+        set x [expr {$start + (($x - $start) / $site) * $site}]
+        set distance [expr {abs($x + $width / 2 - $target_x) + abs($y + $height / 2 - $target_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $x $y [$row getOrient] $members $site]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no free site within ten rows of $name"
+    }
+    lassign $best distance x y orient members site
+    lappend placements [list $name $x $y $orient [expr {$distance / 1000.0}]]
+
+    # fillers under the cell, and the rest of their span filled again
+    set span_start ""
+    set span_end ""
+    set kept {}
+    foreach filler $members {
+      lassign $filler filler_x filler_width inst
+      if {$filler_x + $filler_width <= $x || $filler_x >= $x + $width} {
+        lappend kept $filler
         continue
       }
-      set x [expr {$target_x - $width / 2}]
-      set x [expr {max($start, min($x, $end - $width))}]
-      set x [expr {$start + (($x - $start) / $site) * $site}]
-      set distance [expr {abs($x + $width / 2 - $target_x) + abs($y + $height / 2 - $target_y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $x $y [$row getOrient] $members $site]
+      lappend removed_fillers [cone_name $inst]
+      if {$span_start eq "" || $filler_x < $span_start} {
+        set span_start $filler_x
+      }
+      if {$span_end eq "" || $filler_x + $filler_width > $span_end} {
+        set span_end [expr {$filler_x + $filler_width}]
       }
     }
-  }
-  if {$best eq ""} {
-    error "no free site within ten rows of $name"
-  }
-  lassign $best distance x y orient members site
-  lappend placements [list $name $x $y $orient [expr {$distance / 1000.0}]]
-
-  # fillers under the cell, and the rest of their span filled again
-  set span_start ""
-  set span_end ""
-  set kept {}
-  foreach filler $members {
-    lassign $filler filler_x filler_width inst
-    if {$filler_x + $filler_width <= $x || $filler_x >= $x + $width} {
-      lappend kept $filler
-      continue
+    set remaining {}
+    foreach filler $row_fillers($y) {
+      if {[lsearch -exact $removed_fillers [cone_name [lindex $filler 2]]] < 0} {
+        lappend remaining $filler
+      }
     }
-    lappend removed_fillers [cone_name $inst]
-    if {$span_start eq "" || $filler_x < $span_start} {
-      set span_start $filler_x
-    }
-    if {$span_end eq "" || $filler_x + $filler_width > $span_end} {
-      set span_end [expr {$filler_x + $filler_width}]
-    }
-  }
-  set remaining {}
-  foreach filler $row_fillers($y) {
-    if {[lsearch -exact $removed_fillers [cone_name [lindex $filler 2]]] < 0} {
-      lappend remaining $filler
-    }
-  }
-  set row_fillers($y) $remaining
-  foreach gap [list [list $span_start $x] [list [expr {$x + $width}] $span_end]] {
-    lassign $gap from to
-    while {$from < $to} {
-      foreach filler_master $fill_masters {
-        set filler_width [[[ord::get_db] findMaster $filler_master] getWidth]
-        if {$filler_width <= $to - $from} {
-          break
+    set row_fillers($y) $remaining
+    foreach gap [list [list $span_start $x] [list [expr {$x + $width}] $span_end]] {
+      lassign $gap from to
+      while {$from < $to} {
+        foreach filler_master $fill_masters {
+          set filler_width [[[ord::get_db] findMaster $filler_master] getWidth]
+          if {$filler_width <= $to - $from} {
+            break
+          }
         }
+        set filler_name FILLER_$::env(ECO_NAME)_$fill_serial
+        incr fill_serial
+        lappend fillers_added [list $filler_name $filler_master $from $y $orient]
+        set from [expr {$from + $filler_width}]
       }
-      set filler_name FILLER_$::env(ECO_NAME)_$fill_serial
-      incr fill_serial
-      lappend fillers_added [list $filler_name $filler_master $from $y $orient]
-      set from [expr {$from + $filler_width}]
     }
   }
 }
@@ -1105,16 +1166,24 @@ set stream [open $::env(ECO_REPORT) w]
 puts $stream "registers compared: [llength $registers]"
 puts $stream "registers changed: [llength $changed]"
 puts $stream "registers mended at a cut: [llength $tied_registers]"
-puts $stream "registers mended at the D pin: [expr {[llength $products]}]"
+puts $stream "registers mended at the D pin: [expr {[llength $products] + [llength $singles]}]"
 puts $stream "registers with a rebuilt cone: [llength $rebuilt]"
-puts $stream "cells added: [expr {[llength $added] + [llength $fillers_added]}] ([llength $added] logic and tie cells, [llength $fillers_added] fillers)"
-puts $stream "cells removed: [llength $removed_fillers] (fillers)"
+if {$spares} {
+  puts $stream "new gates, to be made from spare cells: [llength $added]"
+  puts $stream "cells added: 0"
+  puts $stream "cells removed: 0"
+} else {
+  puts $stream "cells added: [expr {[llength $added] + [llength $fillers_added]}] ([llength $added] logic and tie cells, [llength $fillers_added] fillers)"
+  puts $stream "cells removed: [llength $removed_fillers] (fillers)"
+}
 puts $stream "cells resized: 0"
 puts $stream "cells left without a load: [llength $unloaded]"
 puts $stream "pins moved: [llength $resolved]"
 puts $stream "nets with changed pins: [llength $touched]"
 puts $stream "nets added: [llength $added]"
-puts $stream "clock nets with the wide-wire rule, routed afresh: $clock_nets"
+if {!$spares} {
+  puts $stream "clock nets with the wide-wire rule, routed afresh: $clock_nets"
+}
 puts $stream "nets to route: $routes"
 puts $stream ""
 foreach name $changed {
@@ -1140,4 +1209,4 @@ foreach name $unloaded {
   puts $stream "unloaded $name [[$routed($name) getMaster] getName], left in place"
 }
 close $stream
-puts "compare: [llength $added] cells added, [llength $resolved] pins moved, $routes nets to route"
+puts "compare: [llength $added] [expr {$spares ? "new gates" : "cells added"}], [llength $resolved] pins moved, $routes nets to route"

@@ -1,4 +1,8 @@
 FIX_DIR ?= eco/$(FIX)
+FIX_EDIT ?= cells
+FIX_SPARE_DISTANCE ?= 250
+FIX_TOP_LAYER ?= Metal5
+-include $(FIX_DIR)/settings.mk
 FIX_TREE ?= .
 FIX_START ?= $(ECO_RESULTS)/6_final.odb
 FIX_START_SDC ?= $(FIX_START:.odb=.sdc)
@@ -20,7 +24,7 @@ endif
 FIX_SRC = $(FIX_BUILD)/src
 FIX_PATCHES = $(FIX_DIR)/rtl.patch $(wildcard $(addprefix $(FIX_DIR)/,model.patch bench.patch scripts.patch))
 
-.PHONY: fix-src fix-synth fix-plan fix-edit fix-final fix-gds fix-views fix-views-spef-check
+.PHONY: fix-src fix-synth fix-plan fix-edit fix-final fix-gds fix-views fix-views-spef-check fix-masks
 
 fix-src: $(FIX_SRC)/design.json
 
@@ -66,14 +70,42 @@ $(FIX_BUILD)/cones.txt: $(FIX_RESULTS)/1_2_yosys.v eco/dump_cones.tcl $(FIX_TOOL
 	ECO_NETLIST=$(FIX_RESULTS)/1_synth.odb ECO_MODULES=$(FIX_DIR)/modules.tcl ECO_CONES=$@ \
 	  $(FIX_OPENROAD) -log $(FIX_BUILD)/dump_cones.log eco/dump_cones.tcl
 
-$(FIX_BUILD)/plan.txt: $(FIX_BUILD)/cones.txt $(FIX_START) eco/compare.tcl $(FIX_TOOLS)
+$(FIX_BUILD)/plan.txt: $(FIX_BUILD)/cones.txt $(FIX_START) eco/compare.tcl $(FIX_TOOLS) \
+  $(wildcard $(FIX_DIR)/settings.mk)
 	ECO_START=$(FIX_START) ECO_CONES=$< ECO_NAME=$(FIX) ECO_PLAN=$@ ECO_REPORT=$(FIX_BUILD)/plan.rpt \
+	  ECO_TARGET=$(FIX_EDIT) \
 	  $(FIX_OPENROAD) -log $(FIX_BUILD)/compare.log eco/compare.tcl
 	cat $(FIX_BUILD)/plan.rpt
 
 # edit, written as the variant's filled database for the flow's final stage
+# FIX_EDIT = cells places new cells in filler sites (eco/edit.tcl); spares makes
+# them from the start database's spare cells in the metal layers alone
+# (eco/spares.tcl), whose routing may take a second try (see there).
 fix-edit: $(FIX_RESULTS)/6_1_fill.odb
 
+ifeq ($(FIX_EDIT),spares)
+$(FIX_RESULTS)/6_1_fill.odb: $(FIX_BUILD)/plan.txt eco/spares.tcl eco/cones.tcl \
+  $(wildcard $(FIX_DIR)/settings.mk)
+	mkdir -p $(FIX_LOGS)
+	rm -f $(FIX_BUILD)/release.txt $(FIX_BUILD)/crossed.txt
+	set -e; for try in 1 2 3; do \
+	  iterations=64; [ $$try = 1 ] && iterations=16; \
+	  if ECO_START=$(FIX_START) ECO_PLAN=$< ECO_OUT=$@.tmp.odb ECO_THREADS=$(NUM_CORES) \
+	    ECO_DRC=$(FIX_LOGS)/spares_drc.rpt ECO_MAP=$(FIX_BUILD)/spares.rpt \
+	    ECO_SPARE_DISTANCE=$(FIX_SPARE_DISTANCE) ECO_TOP_LAYER=$(FIX_TOP_LAYER) \
+	    ECO_ROUTE_ITERATIONS=$$iterations ECO_RELEASE=$(FIX_BUILD)/release.txt \
+	    ECO_CROSSED=$(FIX_BUILD)/crossed.txt \
+	    $(FIX_OPENROAD) -log $(FIX_LOGS)/spares_$$try.log eco/spares.tcl; then break; fi; \
+	  [ $$try != 3 ] || exit 1; \
+	  if [ -f $(FIX_BUILD)/crossed.txt ]; then \
+	    cat $(FIX_BUILD)/crossed.txt >> $(FIX_BUILD)/release.txt; rm $(FIX_BUILD)/crossed.txt; \
+	  elif [ $$try != 1 ]; then exit 1; fi; \
+	done
+	cp $(FIX_START_SDC) $(FIX_RESULTS)/6_1_fill.sdc
+	cp $(FIX_START_SDC) $(FIX_RESULTS)/5_route.sdc
+	mv $@.tmp.odb $@
+	cat $(FIX_BUILD)/spares.rpt
+else
 $(FIX_RESULTS)/6_1_fill.odb: $(FIX_BUILD)/plan.txt eco/edit.tcl
 	mkdir -p $(FIX_LOGS)
 	ECO_START=$(FIX_START) ECO_PLAN=$< ECO_OUT=$@.tmp.odb ECO_THREADS=$(NUM_CORES) \
@@ -82,6 +114,7 @@ $(FIX_RESULTS)/6_1_fill.odb: $(FIX_BUILD)/plan.txt eco/edit.tcl
 	cp $(FIX_START_SDC) $(FIX_RESULTS)/6_1_fill.sdc
 	cp $(FIX_START_SDC) $(FIX_RESULTS)/5_route.sdc
 	mv $@.tmp.odb $@
+endif
 
 fix-final: $(FIX_RESULTS)/6_final.odb
 
@@ -106,3 +139,15 @@ fix-views:
 fix-views-spef-check:
 	$(MAKE) views-spef-check VIEWS_FINAL=$(FIX_RESULTS) VIEWS_OUT=build/views/$(FIX) \
 	  VIEWS_SIGNOFF_SPEF=build/signoff/gavdos_dfr_$(FIX)/parasitics
+
+# changed masks: every signal wire shape of both databases compared, by layer
+fix-masks:
+	mkdir -p $(FIX_BUILD)
+	ECO_DATABASE=$(FIX_START) ECO_WIRES=$(FIX_BUILD)/wires_start.txt \
+	  openroad -no_init -exit -log $(FIX_BUILD)/wires_start.log eco/wires.tcl
+	ECO_DATABASE=$(FIX_RESULTS)/6_final.odb ECO_WIRES=$(FIX_BUILD)/wires_fix.txt \
+	  openroad -no_init -exit -log $(FIX_BUILD)/wires_fix.log eco/wires.tcl
+	LC_ALL=C sort -o $(FIX_BUILD)/wires_start.txt $(FIX_BUILD)/wires_start.txt
+	LC_ALL=C sort -o $(FIX_BUILD)/wires_fix.txt $(FIX_BUILD)/wires_fix.txt
+	tclsh eco/masks.tcl $(FIX_BUILD)/wires_start.txt $(FIX_BUILD)/wires_fix.txt > $(FIX_BUILD)/masks.txt
+	cat $(FIX_BUILD)/masks.txt
