@@ -19,5 +19,6 @@ scan_chains:
 spare-map:
 	mkdir -p $(DOCS_OUT)
 	CHECK_ODB=$(DOCS_ODB) SPARE_TABLE=doc/spare_cells.rst SPARE_BOXES=$(DOCS_OUT)/spare_boxes.txt \
+	  $(if $(SPARE_FIX_MAP),SPARE_FIX_MAP=$(SPARE_FIX_MAP)) \
 	  openroad -no_init -threads $(DOCS_THREADS) -exit -log $(DOCS_OUT)/spare_map.log scripts/spare_map.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(DOCS_OUT)/spare_boxes.txt -rd png=runs/spare_cells.png -rd size=700

@@ -2,8 +2,8 @@
 import pya
 
 colours = {"die": 0xffffff, "core": 0xf4f4f4, "macro": 0x6a8caf, "pad": 0xb08040, "cell": 0x9acd82, "flop": 0x3c7a2c,
-           "tree": 0xc03030, "spare": 0xe09000}
-order = ["die", "core", "macro", "pad", "cell", "flop", "tree", "spare"]
+           "tree": 0xc03030, "spare": 0xe09000, "used": 0x8020c0}
+order = ["die", "core", "macro", "pad", "cell", "flop", "tree", "spare", "used"]
 
 layout = pya.Layout()
 layout.dbu = 0.01

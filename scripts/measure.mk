@@ -28,9 +28,10 @@ utilization:
 	mkdir -p $(MEASURE_OUT)
 	CHECK_ODB=$(MEASURE_PLACED_ODB) $(MEASURE_OPENROAD) -log $(MEASURE_OUT)/utilization.log scripts/utilization.tcl
 
+# SPARE_FIX_MAP names the spares that a metal fix has put to use (its spares.rpt)
 spare-cells:
 	mkdir -p $(MEASURE_OUT)
-	CHECK_ODB=$(MEASURE_ODB) $(MEASURE_OPENROAD) -log $(MEASURE_OUT)/spare_cells.log scripts/spare_map.tcl
+	CHECK_ODB=$(MEASURE_ODB) $(if $(SPARE_FIX_MAP),SPARE_FIX_MAP=$(SPARE_FIX_MAP)) $(MEASURE_OPENROAD) -log $(MEASURE_OUT)/spare_cells.log scripts/spare_map.tcl
 
 shift-ir:
 	CHECK_ODB=$(MEASURE_ODB) MEASURE_THREADS=$(MEASURE_THREADS) scripts/shift_ir/run.sh $(MEASURE_OUT)/shift_ir

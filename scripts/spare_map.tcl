@@ -58,6 +58,32 @@ proc is_logic_cell {master} {
         && ![string match *decap* [$master getName]] && ![string match sg13g2_antenna* [$master getName]]}
 }
 
+# spares that a metal fix has put to use, and gate outputs that it has left open,
+# from the report of eco/spares.tcl
+set fix_used [dict create]
+set fix_open {}
+if {[info exists ::env(SPARE_FIX_MAP)]} {
+  if {![file exists $::env(SPARE_FIX_MAP)]} {
+    puts "spare_map: FAIL, no fix report $::env(SPARE_FIX_MAP)"
+    exit 1
+  }
+  set stream [open $::env(SPARE_FIX_MAP)]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^(\S+) (\S+) on (spare_\S+) \((\S+),} $line -> gate function spare spare_master]} {
+      dict set fix_used $spare [list $gate $function $line]
+    } elseif {[regexp {output (\S+)/\S+ left open$} $line -> inst]} {
+      lappend fix_open $inst
+    }
+  }
+  close $stream
+  if {[dict size $fix_used] == 0} {
+    puts "spare_map: FAIL, the fix report $::env(SPARE_FIX_MAP) names no spare"
+    exit 1
+  }
+}
+set used_total 0
+set used_rows {}
+
 # clusters and the tree cells they must keep clear of
 set clusters [dict create]
 set tree_points {}
@@ -98,6 +124,7 @@ dict for {cluster members} $clusters {
   set kinds [dict create]
   set area 0.0
   set spares 0
+  set used_here 0
   set ties 0
   set sx 0
   set sy 0
@@ -109,13 +136,54 @@ dict for {cluster members} $clusters {
     incr sy $y
     if {[is_tie $inst]} {
       incr ties
+      set outside {}
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal] && [lsearch -exact $members [$load getInst]] < 0} {
+            lappend outside [plain_name [$load getInst]]
+          }
+        }
+      }
+      if {[llength $outside] > 0 && ![dict exists $fix_used [plain_name $inst]]} {
+        fail "tie [plain_name $inst] of cluster $cluster holds [join $outside {, }], outside its cluster"
+      } elseif {[llength $outside] == 0 && [dict exists $fix_used [plain_name $inst]]} {
+        fail "the fix names tie [plain_name $inst], which holds nothing outside its cluster"
+      }
       continue
     }
-    incr spares
     dict incr kinds [regsub {^sg13g2_} [$master getName] ""]
     if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} {
       fail "[plain_name $inst] is not placed"
     }
+
+    # a spare in use drives a load, has every input on a net, and is named by the fix
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [loads [$iterm getNet]] > 0} {
+        set used 1
+      }
+    }
+    if {$used} {
+      incr used_here
+      incr used_total
+      if {![dict exists $fix_used [plain_name $inst]]} {
+        fail "[plain_name $inst] drives a load but no fix names it"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+          fail "[plain_name $inst]/[[$iterm getMTerm] getName] is in use and open"
+        }
+      }
+      lassign [center $inst] x y
+      set purpose [expr {[dict exists $fix_used [plain_name $inst]] ? [dict get $fix_used [plain_name $inst]] : {none none}}]
+      lappend used_rows [list [plain_name $inst] [$master getName] $cluster {*}$purpose]
+      lappend boxes [list used [expr {[um $x] - 8}] [expr {[um $y] - 8}] [expr {[um $x] + 8}] [expr {[um $y] + 8}]]
+      continue
+    }
+    incr spares
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} {
         continue
@@ -146,7 +214,7 @@ dict for {cluster members} $clusters {
     }
   }
   set contents [join [lmap {kind number} $kinds {expr {$number > 1 ? "$number $kind" : $kind}}] ", "]
-  lappend rows [list $cluster $contents $spares $ties $area [um $cx] [um $cy] [um $clearance]]
+  lappend rows [list $cluster $contents $spares $used_here $ties $area [um $cx] [um $cy] [um $clearance]]
   lappend boxes [list spare [expr {[um $cx] - 12}] [expr {[um $cy] - 12}] [expr {[um $cx] + 12}] [expr {[um $cy] + 12}]]
   incr spare_total $spares
   incr tie_total $ties
@@ -156,7 +224,8 @@ dict for {cluster members} $clusters {
 # no other cell has every input tied or no output read
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![is_logic_cell $master] || [string match spare_* [plain_name $inst]] || [is_tie $inst]} {
+  if {![is_logic_cell $master] || [string match spare_* [plain_name $inst]] || [is_tie $inst]
+      || [plain_name $inst] in $fix_open} {
     continue
   }
   set inputs 0
@@ -194,8 +263,11 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [plain_name $inst]
   set leaf [lindex [split $name /] end]
-  if {![is_logic_cell $master] || [string match spare_* $name] || [string match sg13g2_dlygate* [$master getName]]
+  if {![is_logic_cell $master] || [string match sg13g2_dlygate* [$master getName]]
       || [string match hold* $leaf] || [string match dly* $leaf] || [string match *_hold_* $leaf]} {
+    continue
+  }
+  if {[string match spare_* $name] && ([is_tie $inst] || [lsearch -exact -index 0 $used_rows $name] < 0)} {
     continue
   }
   set clock 0
@@ -210,12 +282,21 @@ foreach inst [$block getInsts] {
 }
 
 puts "database $database"
-puts [format "%-22s %-78s %6s %5s %8s %8s %8s %9s" cluster contents spares ties area_um2 x_um y_um tree_um]
+puts [format "%-22s %-78s %6s %4s %5s %8s %8s %8s %9s" cluster contents spares used ties area_um2 x_um y_um tree_um]
 foreach row $rows {
-  puts [format "%-22s %-78s %6d %5d %8.1f %8.1f %8.1f %9.1f" {*}$row]
+  puts [format "%-22s %-78s %6d %4d %5d %8.1f %8.1f %8.1f %9.1f" {*}$row]
 }
-puts [format "spare cells: %d clusters, %d spares and %d ties, %.0f um2, %.2f%% of the %d placed logic cells" \
-  [dict size $clusters] $spare_total $tie_total $area_total [expr {100.0 * $spare_total / $logic_gates}] $logic_gates]
+foreach row $used_rows {
+  lassign $row spare master cluster gate function
+  puts "used $spare ($master, cluster $cluster) for $gate ($function)"
+}
+foreach spare [dict keys $fix_used] {
+  if {[lsearch -exact -index 0 $used_rows $spare] < 0 && ![string match *_tie_* $spare]} {
+    fail "the fix names $spare, which is not in use"
+  }
+}
+puts [format "spare cells: %d clusters, %d unused spares, %d in use and %d ties, %.0f um2, %.2f%% of the %d placed logic cells unused" \
+  [dict size $clusters] $spare_total $used_total $tie_total $area_total [expr {100.0 * $spare_total / $logic_gates}] $logic_gates]
 
 # tables for the specification, and boxes for the map
 if {[info exists ::env(SPARE_TABLE)]} {
@@ -223,29 +304,29 @@ if {[info exists ::env(SPARE_TABLE)]} {
   set mixes [lsort -unique [lmap row $rows {lindex $row 1}]]
   lappend lines ".. list-table:: Spare cell clusters"
   lappend lines "   :header-rows: 1"
-  lappend lines "   :widths: 24 [expr {[llength $mixes] > 1 ? "36 " : ""}]8 6 9 9 8"
+  lappend lines "   :widths: 24 [expr {[llength $mixes] > 1 ? "36 " : ""}]8 6 6 9 9 8"
   lappend lines ""
   lappend lines "   * - Cluster"
   if {[llength $mixes] > 1} {
     lappend lines "     - Spares"
   }
-  lappend lines "     - Count" "     - Ties" "     - Area (um2)" "     - Centre (um)" "     - Nearest tree cell (um)"
+  lappend lines "     - Unused" "     - Used" "     - Ties" "     - Area (um2)" "     - Centre (um)" "     - Nearest tree cell (um)"
   foreach row $rows {
-    lassign $row cluster contents spares ties area x y clearance
+    lassign $row cluster contents spares used ties area x y clearance
     lappend lines "   * - ``spare_$cluster``"
     if {[llength $mixes] > 1} {
       lappend lines "     - $contents"
     }
-    lappend lines "     - $spares" "     - $ties" [format "     - %.0f" $area] [format "     - %.0f, %.0f" $x $y] \
+    lappend lines "     - $spares" "     - $used" "     - $ties" [format "     - %.0f" $area] [format "     - %.0f, %.0f" $x $y] \
       [format "     - %.0f" $clearance]
   }
   lappend lines ""
   if {[llength $mixes] == 1} {
     lappend lines "Every cluster holds [lindex $mixes 0] (kit cells ``sg13g2_*``)."
   }
-  lappend lines [format "The %d clusters hold %d spares and %d ties, %.0f um2 in all, and the spares come to %.2f%%\
-    of the %d logic cells of the layout." [dict size $clusters] $spare_total $tie_total $area_total \
-    [expr {100.0 * $spare_total / $logic_gates}] $logic_gates]
+  lappend lines [format "The %d clusters hold %d unused spares, %d spares in use and %d ties, %.0f um2 in all, and\
+    the unused spares come to %.2f%% of the %d logic cells of the layout." [dict size $clusters] $spare_total \
+    $used_total $tie_total $area_total [expr {100.0 * $spare_total / $logic_gates}] $logic_gates]
   set stream [open $::env(SPARE_TABLE).partial w]
   puts $stream [join $lines "\n"]
   close $stream

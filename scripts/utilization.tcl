@@ -14,7 +14,8 @@ set core_area [expr {[$core dx] / $micron * [$core dy] / $micron}]
 # standard cells by kind, and SRAMs
 # fill, decap and tap cells are left out, so the figure does not change once the rows are
 # filled.  Tree cells drive a clock net, delay cells are the hold and delay cells that
-# scripts/hold_buffers.tcl counts, and spares are the spare_* clusters with their ties.
+# scripts/hold_buffers.tcl counts, and spares are the spare_* clusters with their ties.  A spare
+# that a metal fix has put to use drives a net and counts as logic.
 set kinds {logic spare delay tree}
 foreach kind $kinds {
   set kind_count($kind) 0
@@ -44,7 +45,8 @@ foreach inst [$block getInsts] {
       set output_net [$iterm getNet]
     }
   }
-  if {[string match spare_* $name]} {
+  if {[string match spare_* $name] && ([string match sg13g2_tie* [$master getName]] || $output_net eq "NULL"
+      || [llength [$output_net getITerms]] + [llength [$output_net getBTerms]] < 2)} {
     set kind spare
   } elseif {$output_net ne "NULL" && [$output_net getSigType] eq "CLOCK"} {
     set kind tree
