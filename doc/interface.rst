@@ -7,10 +7,11 @@ MAC FPGA on a 21-bit SDR bus, and is configured over an SPI slave. The design be
 pins is described in the Gavdos-DFR specification, which also holds the framing rules, the
 read walk and the BIST algorithm.
 
-This description is of release 2.0, whose ID register reads 0xDF03. Releases 1.1 and 2.0
-differ from release 1.0 only in how a frame cut by ALIGN or INPUT_RESET is counted, and
-release 2.0 differs from release 1.1 at the ports and registers only in its ID. Each row
-that differs names the releases it applies to, and section Releases lists the changes.
+This description is of release 2.1, whose ID register reads 0xDF04. Releases 1.1 to 2.1
+differ from release 1.0 in how a frame cut by ALIGN or INPUT_RESET is counted. Release 2.0
+differs from release 1.1 at the ports and registers only in its ID, and release 2.1 differs
+from release 2.0 in its ID and in IRQ_STATUS[9], which an aborted BIST run also sets. Each
+row that differs names the releases it applies to, and section Releases lists the changes.
 
 
 Ports
@@ -166,7 +167,7 @@ channel field selects the channel. Symbols are dropped in these cases:
    * - Frame overrun or frame with an error
      - The frame is counted in FRAMES_OVERRUN[c] or FRAMES_DISCARDED[c]
    * - Frame cut by ALIGN or INPUT_RESET
-     - Releases 1.1 and 2.0: the frame is not counted. Release 1.0: counted in
+     - Releases 1.1 to 2.1: the frame is not counted. Release 1.0: counted in
        FRAMES_DISCARDED[c]
 
 
@@ -263,11 +264,13 @@ edge. A transaction is 32 SCLK cycles with ``spi_csn`` low, most significant bit
      - 200 ns at least
 
 A read samples the register in the core domain after byte 0 and has no side effect.
-``spi_miso`` is low outside the data bytes of a read. A write takes effect in the core domain
-a few core cycles after rise 32, well inside the minimum ``spi_csn`` high time, so the next
-transaction sees it. ``spi_csn`` high clears the bit counter at once, and a transaction cut
-short by ``spi_csn`` has no effect. SCLK rises after the 32nd are ignored until ``spi_csn``
-goes high.
+``spi_miso`` is low outside the data bytes of a read. A write is applied to its register at
+the third ``core_clk`` rising edge after rise 32, the first two being taken by the
+synchronizer of the request. When rise 32 falls close to a core edge, the synchronizer can
+miss that edge, and the write is then applied one edge later. Either way this is well inside
+the minimum ``spi_csn`` high time, and the next transaction sees the write. ``spi_csn`` high
+clears the bit counter at once, and a transaction cut short by ``spi_csn`` has no effect.
+SCLK rises after the 32nd are ignored until ``spi_csn`` goes high.
 
 
 Registers
@@ -288,8 +291,9 @@ Unlisted addresses read 0 and ignore writes, and writes to read-only registers a
    * - 0x00
      - ID
      - RO
-     - 0xDF03
-     - [15:0] 0xDF03 in release 2.0, 0xDF02 in release 1.1, 0xDF01 in release 1.0
+     - 0xDF04
+     - [15:0] 0xDF04 in release 2.1, 0xDF03 in release 2.0, 0xDF02 in release 1.1, 0xDF01
+       in release 1.0
    * - 0x01
      - CONTROL
      - RW
@@ -321,7 +325,7 @@ Unlisted addresses read 0 and ignore writes, and writes to read-only registers a
      - RW1C
      - 0x0000
      - [0] input drop, [4:1] frame discarded on channel c, [8:5] frame overrun on channel
-       c, [9] BIST done
+       c, [9] BIST run ended (release 2.1) or completed (releases 1.0 to 2.0)
    * - 0x0A
      - IRQ_ENABLE
      - RW
@@ -392,8 +396,10 @@ Interrupt
 
 ``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE bit by bit, registered in the core domain, so
 it follows a change of either register one core cycle later. It stays high until the
-enabled bits are cleared or disabled. An IRQ_STATUS bit is set by its event and cleared by
-writing 1 to it. An event in the cycle of the clearing write leaves the bit set.
+enabled bits are cleared or disabled. An IRQ_STATUS bit is set by its event at the end of
+the core cycle of the event, and cleared by writing 1 to it at the edge at which the write is
+applied (section SPI). When the event and the clearing write of its bit meet at one edge, the
+event takes precedence and the bit stays set, so no event is lost.
 
 The host samples ``irq`` as a level through its own synchronizer, so the pin has no setup or
 hold relation to any host clock. Its timing budget comes from the chip alone: the register's
@@ -415,7 +421,11 @@ output delay of 1 ns against ``core_clk`` in the constraints states exactly this
    * - 5 + c
      - FRAMES_OVERRUN[c] incremented
    * - 9
-     - A BIST run completed (BIST_STATUS.done set). An abort does not set it.
+     - Release 2.1: a BIST run ended, with BIST_STATUS.done set if it completed or
+       BIST_STATUS.aborted set if it was aborted. The event is the cycle after busy falls.
+       The bit is therefore set one core edge after busy falls, and ``irq`` rises one edge
+       later. The bit is set once per run, and a refused start or an abort while idle sets
+       nothing. Releases 1.0 to 2.0: set only by a completed run.
 
 
 BIST control
@@ -426,18 +436,38 @@ A BIST run is started as follows.
 1. Set CHANNEL_RESET[3:0] and wait until STATUS[4:1] shows all four channels in reset.
 2. Write the last row into BIST_LAST_ADDR.
 3. Write 1 to BIST_CONTROL.start.
-4. Wait for IRQ_STATUS[9], or until BIST_STATUS.busy is low.
+4. Wait for IRQ_STATUS[9], or until BIST_STATUS.busy is low. BIST_STATUS then shows done
+   for a completed run. A run ended by an abort shows aborted with done clear and, in release
+   2.1, sets IRQ_STATUS[9] like a completed run. Releases 1.0 to 2.0 set no interrupt for an
+   aborted run, so there the host must wait for busy to fall after an abort.
 5. Read BIST_SIGNATURE and compare it with the signature of a fault-free run over the same
-   rows (Gavdos-DFR specification, section BIST).
+   rows (Gavdos-DFR specification, section BIST). The signatures of an aborted run cover
+   only the reads made before the abort and are not compared.
 
 A run takes about 30 core cycles per row. A start is accepted only while all four channels
 are in reset and no run is active. Otherwise BIST_STATUS.refused is set and nothing else
-changes. An accepted start clears done, aborted and refused, sets busy and seeds the four
-MISRs with all ones. At the end of a run busy falls and done is set. An abort while busy
-completes the current access, closes the SRAM BIST ports and ends the run with aborted set.
-An abort while no run is active has no effect. When start and abort are written together, a
-run in progress is aborted and the start is refused, and an idle controller starts a run.
-The channels must stay in reset until busy is low.
+changes, and the host reads refused from the cycle after the start reaches the controller.
+An accepted start clears done, aborted and refused, sets busy and seeds the four MISRs with
+all ones. At the end of a run busy falls and done is set. The channels must stay in reset
+until busy is low.
+
+A write to BIST_CONTROL reaches the controller at the fourth core edge after rise 32, one
+edge after it is applied to the register. An accepted start raises busy at that edge, and an
+abort acts in the cycle that ends at it. Each bank of a run takes two opening cycles, the
+march and one closing cycle, and three drain cycles follow the last bank (Gavdos-DFR memory
+BIST, section Run length).
+
+An abort that acts in any cycle of a run up to the closing cycle of the last bank completes
+the access of that cycle, closes the SRAM BIST ports and ends the run with aborted set. This
+holds even in the closing cycle of the last bank, when every access has been made. Busy
+falls two to four core cycles after the edge at which the abort acts, once the reads in
+flight have entered the MISRs. An abort that acts in one of the three drain cycles, the last
+of which is the cycle in which the run completes, is ignored, and the run completes with done
+set. An abort while no run is active has no effect.
+
+When start and abort are written together, a run in progress is aborted and the start is
+refused, so BIST_STATUS reads aborted and refused at the end. An idle controller starts a
+run, and the abort has no effect on it.
 
 
 Reset and start-up
@@ -512,7 +542,7 @@ Requests that meet
        the next mini-slot.
    * - INPUT_RESET during a mini-slot
      - The drain goes on and READY frames are sent. Frames being filled are discarded.
-       Releases 1.1 and 2.0 do not count them, release 1.0 counts them in FRAMES_DISCARDED.
+       Releases 1.1 to 2.1 do not count them, release 1.0 counts them in FRAMES_DISCARDED.
    * - INPUT_RESET while a completed frame waits for its confirming strobe
      - The frame is not cut. It is confirmed by the next strobe, or by 512 idle core cycles
        during a long INPUT_RESET. A first symbol without a strobe after the reset makes its
@@ -531,14 +561,24 @@ Requests that meet
      - The new symbol is dropped and counted in INPUT_DROPS, and IRQ_STATUS[0] is set.
        Symbols already in the FIFO are kept.
    * - BIST start while a channel runs or a run is active
-     - Refused, BIST_STATUS.refused is set, and the run in progress (if any) goes on.
+     - Refused, BIST_STATUS.refused is set, and the run in progress (if any) goes on. No
+       interrupt is set for the refused start.
+   * - BIST start and abort written together
+     - A run in progress ends aborted and the start is refused. In release 2.1 the end
+       sets IRQ_STATUS[9] once. An idle controller starts a run, and the abort has no
+       effect.
+   * - BIST abort in the drain cycles of a run, including the cycle in which it completes
+     - Ignored. The run completes with done set, and in every release sets IRQ_STATUS[9]
+       once.
+   * - BIST abort while no run is active
+     - No effect. BIST_STATUS and IRQ_STATUS are unchanged.
    * - Counter increment in the cycle of its clearing write
      - The counter reads 1.
    * - IRQ event in the cycle of its clearing write
-     - The bit stays set.
+     - The bit stays set. This holds for the end of a BIST run as for every other event.
    * - ALIGN during a frame
      - The channel becomes unaligned at once. The frame being filled is discarded, and
-       symbols are discarded until the next strobe. Releases 1.1 and 2.0 do not count the
+       symbols are discarded until the next strobe. Releases 1.1 to 2.1 do not count the
        frame, release 1.0 counts it in FRAMES_DISCARDED. READY frames are still sent. A strobe
        that reaches the channel in the cycle in which the ALIGN write takes effect is taken
        as the new interval 0.
@@ -581,3 +621,10 @@ Releases
        capture registers behind the SRAMs capture known values (Gavdos-DFR scan
        specification), and the layout holds spare cells. The ports, registers and
        timing are as in release 1.1.
+   * - 2.1
+     - 0xDF04
+     - A metal-only change of release 2.0. IRQ_STATUS[9] is set when a BIST run ends,
+       whether it completes (BIST_STATUS.done) or is aborted (BIST_STATUS.aborted), once
+       per run. In earlier releases only a completed run sets it, and a host that aborts a
+       run and waits for the interrupt is never woken. The ports, the other registers and
+       the timing are as in release 2.0.
