@@ -28,7 +28,15 @@ model:
 ci:
 	scripts/ci.sh
 
-signoff:
+# release 2.1 is the metal-only fix bist_end_irq on release 2.0's final database
+RELEASE_FIX := bist_end_irq
+
+.PHONY: release-fix
+
+release-fix: gds
+	$(MAKE) fix-src fix-gds FIX=$(RELEASE_FIX)
+
+signoff: gds release-fix
 	scripts/signoff.sh
 
 clean:

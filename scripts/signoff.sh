@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# the whole sign-off: the signoff command, then the project's own measurements on the final
-# database
+# the whole sign-off of release 2.0 and of the metal-only fix bist_end_irq (release 2.1): the
+# signoff command, then the project's own measurements on each final database
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -28,9 +28,10 @@ if [ "${SIGNOFF_RECORD:-1}" = 0 ] && [ -f runs/signoff.csv ]; then
     record=()
 fi
 
-# one level: configuration, final database, and the tree whose RTL and benches it was built from
+# one level: configuration, final database, the tree whose RTL and benches it was built from,
+# and for a metal fix the report of the spares that it uses
 level() {
-    local label=$1 config=$2 final=$3 tree=$4
+    local label=$1 config=$2 final=$3 tree=$4 spare_map=${5:-}
     if [ ! -f "$final" ]; then
         echo "=== $label: no final database $final"
         failed=$((failed + 1))
@@ -44,13 +45,16 @@ level() {
     step "$label: clock insertion and skew" make clock-tree MEASURE_ODB=$final MEASURE_OUT=build/measure/$label
     step "$label: hold buffers" make hold-buffers MEASURE_ODB=$final MEASURE_OUT=build/measure/$label
     step "$label: utilization" make utilization MEASURE_PLACED_ODB=$final MEASURE_OUT=build/measure/$label
-    step "$label: spare cells" make spare-cells MEASURE_ODB=$final MEASURE_OUT=build/measure/$label
+    step "$label: spare cells" make spare-cells MEASURE_ODB=$final MEASURE_OUT=build/measure/$label \
+        ${spare_map:+SPARE_FIX_MAP=$spare_map}
     step "$label: shift IR" make shift-ir MEASURE_ODB=$final MEASURE_OUT=build/measure/$label
     step "$label: full-range BIST simulation" env BIST_ODB=$PWD/$final \
         $tree/scripts/bist_sim/run.sh $PWD/build/measure/$label/bist_sim
 }
 
 level release_2_0 signoff/gavdos_dfr.toml $results/eco/6_final.odb .
+level release_2_1 signoff/gavdos_dfr_bist_end_irq.toml $results/bist_end_irq/6_final.odb \
+    build/fix/bist_end_irq/src build/fix/bist_end_irq/spares.rpt
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
