@@ -6,6 +6,7 @@
 # spare output drives the gate's loads, and the nets whose pins change are
 # routed again while every other signal net is held as a fixed shape.
 source [file join [file dirname [info script]] cones.tcl]
+source [file join [file dirname [info script]] patches.tcl]
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 foreach lib $::env(ECO_LIBS) {
@@ -489,10 +490,13 @@ foreach net $changed {
 }
 
 # every other signal net held
-# Its wires become special wires, which the routers take as fixed shapes, and
-# its own wire is set aside and put back after routing, unchanged.
+# Its wires and the router's patches on them become special wires, which the
+# routers take as fixed shapes, and its own wire is set aside and put back after
+# routing, unchanged.
 proc hold_nets {} {
   global block routed_nets
+  set tech [ord::get_db_tech]
+  set patches [wire_patches]
   set held {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [lsearch -exact $routed_nets $net] >= 0} {
@@ -527,6 +531,12 @@ proc hold_nets {} {
     $paths -delete
     $path -delete
     $path_shape -delete
+    if {[dict exists $patches [$net getName]]} {
+      foreach patch [dict get $patches [$net getName]] {
+        lassign $patch layer x1 y1 x2 y2
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+      }
+    }
     $wire detach
     $net clearGuides
     $net setSpecial

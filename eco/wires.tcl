@@ -1,8 +1,11 @@
-# every signal wire shape of a database, one line a shape: layer, net, box
+# every signal wire shape and patch of a database, one line a shape: layer, net, box
 # Two such lists, sorted and compared, give the layers and nets that a fix has
 # changed (make fix-masks).
+source [file join [file dirname [info script]] patches.tcl]
+
 read_db $::env(ECO_DATABASE)
 set block [ord::get_db_block]
+set patches [wire_patches]
 set stream [open $::env(ECO_WIRES) w]
 set shapes 0
 foreach net [$block getNets] {
@@ -44,6 +47,12 @@ foreach net [$block getNets] {
   $paths -delete
   $path -delete
   $path_shape -delete
+  if {[dict exists $patches [$net getName]]} {
+    foreach patch [dict get $patches [$net getName]] {
+      puts $stream "[lindex $patch 0] $name [lrange $patch 1 end]"
+      incr shapes
+    }
+  }
 }
 close $stream
 puts "wires: $shapes shapes of [$block getName] written to $::env(ECO_WIRES)"

@@ -38,6 +38,14 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# the edit's own count (build/fix/bist_end_irq/spares.rpt): 15 nets whose pins change (four
+# new gate outputs, five nets that gain or lose a gate pin, five tie nets, and the net that
+# the cut inverter no longer drives, which is removed), and two held nets whose wires crossed
+# the only access of a spare pin and were routed again with them
+[[goal]]
+figure = "nets_rerouted"
+max = 17
+
 # slack in every mode and corner no worse than release 2.0's (run 18) by more than 20 ps
 
 [[goal]]
