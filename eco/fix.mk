@@ -84,19 +84,22 @@ $(FIX_BUILD)/plan.txt: $(FIX_BUILD)/cones.txt $(FIX_START) eco/compare.tcl $(FIX
 fix-edit: $(FIX_RESULTS)/6_1_fill.odb
 
 ifeq ($(FIX_EDIT),spares)
-$(FIX_RESULTS)/6_1_fill.odb: $(FIX_BUILD)/plan.txt eco/spares.tcl eco/cones.tcl \
+$(FIX_RESULTS)/6_1_fill.odb: $(FIX_BUILD)/plan.txt eco/spares.tcl eco/route_check.tcl eco/patches.tcl eco/cones.tcl \
   $(wildcard $(FIX_DIR)/settings.mk)
 	mkdir -p $(FIX_LOGS)
-	rm -f $(FIX_BUILD)/release.txt $(FIX_BUILD)/crossed.txt
-	set -e; for try in 1 2 3; do \
+	rm -f $(FIX_BUILD)/release.txt $(FIX_BUILD)/crossed.txt $(FIX_BUILD)/routed.txt
+	set -e; for try in 1 2 3 4; do \
 	  iterations=64; [ $$try = 1 ] && iterations=16; \
 	  if ECO_START=$(FIX_START) ECO_PLAN=$< ECO_OUT=$@.tmp.odb ECO_THREADS=$(NUM_CORES) \
 	    ECO_DRC=$(FIX_LOGS)/spares_drc.rpt ECO_MAP=$(FIX_BUILD)/spares.rpt \
 	    ECO_SPARE_DISTANCE=$(FIX_SPARE_DISTANCE) ECO_TOP_LAYER=$(FIX_TOP_LAYER) \
 	    ECO_ROUTE_ITERATIONS=$$iterations ECO_RELEASE=$(FIX_BUILD)/release.txt \
+	    ECO_CROSSED=$(FIX_BUILD)/crossed.txt ECO_ROUTED=$(FIX_BUILD)/routed.txt \
+	    $(FIX_OPENROAD) -log $(FIX_LOGS)/spares_$$try.log eco/spares.tcl && \
+	    ECO_OUT=$@.tmp.odb ECO_ROUTED=$(FIX_BUILD)/routed.txt ECO_CHECK=$(FIX_LOGS)/route_check_$$try.rpt \
 	    ECO_CROSSED=$(FIX_BUILD)/crossed.txt \
-	    $(FIX_OPENROAD) -log $(FIX_LOGS)/spares_$$try.log eco/spares.tcl; then break; fi; \
-	  [ $$try != 3 ] || exit 1; \
+	    $(FIX_OPENROAD) -log $(FIX_LOGS)/route_check_$$try.log eco/route_check.tcl; then break; fi; \
+	  [ $$try != 4 ] || exit 1; \
 	  if [ -f $(FIX_BUILD)/crossed.txt ]; then \
 	    cat $(FIX_BUILD)/crossed.txt >> $(FIX_BUILD)/release.txt; rm $(FIX_BUILD)/crossed.txt; \
 	  elif [ $$try != 1 ]; then exit 1; fi; \

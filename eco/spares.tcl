@@ -423,7 +423,6 @@ foreach name $gates {
   $inst setDoNotTouch 0
   if {[$master getName] ne "sg13g2_tielo"} {
     set inputs {}
-    set index 0
     foreach {input reference} $gate_inputs($name) {
       lappend inputs $reference
     }
@@ -434,12 +433,13 @@ foreach name $gates {
       } else {
         set reference [lindex $inputs [expr {$source - 1}]]
         move_pin [$inst findITerm $pin] [reference_net $reference]
-        lappend pins "$pin [lindex $gate_inputs($name) [expr {2 * ($source - 1)}]]"
+        lappend pins "$pin [cone_name [reference_net $reference]]"
       }
     }
     move_pin [$inst findITerm [spare_output $master]] $output_net($name)
+    lappend pins "[spare_output $master] [cone_name $output_net($name)]"
   } else {
-    set pins {}
+    set pins [list "L_LO [cone_name $output_net($name)]"]
   }
   lappend report [list $name $gate_master($name) [cone_name $inst] $cluster_of([cone_name $inst]) \
     [$master getName] $distance [join $pins {, }]]
@@ -636,6 +636,12 @@ if {[check_antennas]} {
   error "spares: antenna violations on the rerouted nets"
 }
 check_placement
+
+set stream [open $::env(ECO_ROUTED) w]
+foreach net $routed_nets {
+  puts $stream [$net getName]
+}
+close $stream
 
 set stream [open $::env(ECO_MAP) w]
 foreach item $report {

@@ -69,8 +69,8 @@ if {[info exists ::env(SPARE_FIX_MAP)]} {
   }
   set stream [open $::env(SPARE_FIX_MAP)]
   while {[gets $stream line] >= 0} {
-    if {[regexp {^(\S+) (\S+) on (spare_\S+) \((\S+),} $line -> gate function spare spare_master]} {
-      dict set fix_used $spare [list $gate $function $line]
+    if {[regexp {^(\S+) (\S+) on (spare_\S+) \((\S+), .*: (.*)$} $line -> gate function spare spare_master pins]} {
+      dict set fix_used $spare [list $gate $function [split [string map {", " \x1f} $pins] \x1f]]
     } elseif {[regexp {output (\S+)/\S+ left open$} $line -> inst]} {
       lappend fix_open $inst
     }
@@ -172,9 +172,38 @@ dict for {cluster members} $clusters {
       if {![dict exists $fix_used [plain_name $inst]]} {
         fail "[plain_name $inst] drives a load but no fix names it"
       }
+      # every signal pin on the net that the fix gives it, or on its cluster's tie
+      set wanted [dict create]
+      if {[dict exists $fix_used [plain_name $inst]]} {
+        foreach pin [lindex [dict get $fix_used [plain_name $inst]] 2] {
+          set value [join [lrange [split $pin " "] 1 end] " "]
+          dict set wanted [lindex [split $pin " "] 0] $value
+        }
+      }
       foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
-          fail "[plain_name $inst]/[[$iterm getMTerm] getName] is in use and open"
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net eq "NULL"} {
+          fail "[plain_name $inst]/$pin is in use and open"
+          continue
+        }
+        if {![dict exists $wanted $pin]} {
+          if {[dict exists $fix_used [plain_name $inst]]} {
+            fail "[plain_name $inst]/$pin is not in the fix's report"
+          }
+          continue
+        }
+        set value [dict get $wanted $pin]
+        if {$value eq "tied low"} {
+          set source [driver $net]
+          if {$source eq "" || ![is_tie [$source getInst]] || [lsearch -exact $members [$source getInst]] < 0} {
+            fail "[plain_name $inst]/$pin is not on a tie of cluster $cluster, as the fix's report gives"
+          }
+        } elseif {$net eq "NULL" || [plain_name $net] ne $value} {
+          fail "[plain_name $inst]/$pin is on [expr {$net eq "NULL" ? "no net" : [plain_name $net]}], not $value as the fix's report gives"
         }
       }
       lassign [center $inst] x y
