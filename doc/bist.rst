@@ -127,12 +127,12 @@ Registers
      - IRQ_STATUS
      - RW1C
      - 0x0000
-     - [9] BIST done
+     - [9] BIST run ended (release 2.1), BIST done (releases 1.0 to 2.0)
    * - 0x0A
      - IRQ_ENABLE
      - RW
      - 0x0000
-     - [9] enable of BIST done
+     - [9] enable of bit 9
    * - 0x20
      - BIST_CONTROL
      - WO, reads 0
@@ -161,6 +161,11 @@ run. An abort while busy lets the access of that cycle complete, closes the bank
 run with aborted set, and the signatures then cover only part of the test. An abort while idle
 has no effect.
 
+From release 2.1 IRQ_STATUS[9] is set once at the end of every accepted run, one core cycle
+after done or aborted is set, so ``irq`` also signals an aborted run. In releases 1.0 to 2.0
+only a completed run sets it, and after an abort the host must read BIST_STATUS until busy is
+low. A refused start and an abort while idle set nothing in any release.
+
 
 Procedure
 =========
@@ -169,7 +174,8 @@ Procedure
 2. Write 0x0200 to IRQ_ENABLE if ``irq`` is to signal the end of the run.
 3. Write L to BIST_LAST_ADDR (0x03FF for the full range).
 4. Write 0x0001 to BIST_CONTROL.
-5. Wait for ``irq``, or read BIST_STATUS until busy is low. A completed run reads 0x0002.
+5. Wait for ``irq``, or read BIST_STATUS until busy is low. A completed run reads 0x0002 and
+   an aborted one 0x0004. On release 2.0 and earlier an aborted run raises no ``irq``.
 6. Read the sixteen BIST_SIGNATURE registers (0x30 to 0x3F) and compare each channel's 64 bits
    with the fault-free signature for L.
 7. Write 0x0200 to IRQ_STATUS and 0x0000 to CONTROL to release the channels.
@@ -275,7 +281,12 @@ Verification
    * - Bench test ``bist``
      - RTL
      - Rows 0 to 15, twice, with a start refused while the channels run, a full-range start
-       aborted, and a restart. Signatures compared with the reference model.
+       aborted, and a restart. Signatures compared with the reference model. From release 2.1
+       also IRQ_STATUS[9] and ``irq`` once per run, completed or aborted, with aborts timed
+       into the opening, march and closing cycles of each bank and the drain, refused starts
+       and idle aborts that set nothing, start and abort written together, and the run's end
+       one cycle before, in and after the clearing write. The aborted runs' signatures are
+       compared with the model's for the reads made.
    * - ``make bist-sim``
      - Final netlist of run 16
      - Rows 0 to 1023. All four signatures 0xC59FA41588346652, equal to the reference model.

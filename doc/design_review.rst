@@ -416,3 +416,192 @@ a framing error of the frame being filled in one cycle cannot occur apart from E
 a cut needs a frame being filled and a long last interval a completed frame waiting.
 CHANNEL_RESET and ALIGN in one cycle (0 counted), and two discards followed by ALIGN in the
 next cycle, were run only in the review's bench of the frame state.
+
+
+Release 2.1 metal fix
+=====================
+
+Rows RV-1 onwards come from the review of release 2.1, the metal-only fix ``bist_end_irq`` on
+release 2.0's final database (Gavdos-DFR interface specification, section Releases). The RTL
+patch, the patch plan, the spare map and the edited database with its netlist, parasitics and
+sealed GDS were read. The cases were worked in a directed testbench of ``dfr_regs`` and
+``dfr_bist`` from the patched copy, by a SAT proof of the five changed cones against release
+2.0's netlist, with OpenSTA at the fast and slow corners in all three modes, with the router's
+checker and an antenna check on the edited database, by a layer XOR of the two sealed GDS
+files, and against the sign-off of trial run 19a on the fix's configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 10 27 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - The edited database holds seven Metal2 spacing violations, each between a rerouted net
+       and a held neighbour. The Via2 of ``bist_end_irq_2_out`` at pin A of ``_34675_`` lands
+       0.125 um from ``_13743_`` on pin Y of the same cell (1605.6, 1717.6 um).
+       ``_13230_`` meets ``_13347_`` twice at (1635.4, 1721.0 um), ``bist_end_irq_1_out``
+       meets ``_13330_`` once and ``_13367_`` twice, and ``u_core/bist_done`` meets
+       ``spare_logic_9_low_0`` inside cluster ``spare_logic_9`` (1569.6, 1796.5 um). The edit's detailed route
+       ended with 0 violations while the held nets were special wires, so the edit step
+       passed, but the router's checker on the restored database finds all seven.
+     - Serious, blocks the release
+     - Fixed. The held nets kept their wires but lost the router's patches (RECT shapes),
+       which OpenROAD's wire path iterator skips, so the new wires were routed against
+       patches that the router could not see. ``eco/patches.tcl`` now reads the patches back
+       from a DEF of the session, and ``eco/spares.tcl`` holds them with the wires. As the
+       fault proposed, ``eco/route_check.tcl`` also runs the router's checker over the routed
+       nets on the restored database, in a session of its own, and sends a held net named
+       with a routed net to the next try.
+     - Sign-off routing, DRC and frozen checks on the fix's database (run 19).
+       ``eco/route_check.tcl`` fails on trial run 19a's database with the five held nets of
+       the seven markers and passes on the edited database.
+   * - RV-2
+     - The spare check passes on a wrong database. In a copy of the edited database, pin S
+       of ``spare_logic_9_mux2_1_12`` is put back on its cluster's tie net
+       ``spare_logic_9_low_4``. The MUX2 then passes ``bist_aborted`` alone, so a completed
+       run would set neither ``bist_done_seen`` nor IRQ_STATUS[9]. ``make spare-cells`` with
+       the fix's spare map still ends in PASS with four spares in use, because it checks
+       that a used spare drives a load, has no open input and is named in the map, and not
+       that each pin is on the net that the map gives it.
+     - Minor
+     - Fixed. ``spares.rpt`` gives the net of every pin of a used spare (for example
+       ``A0 u_core/bist_aborted, A1 u_core/bist_done, S u_core/bist_done, X
+       bist_end_irq_3_out``) and ``make spare-cells`` compares each pin with it. The function
+       itself stays with sign-off's equivalence.
+     - ``make spare-cells`` on the copy with the select pin on its tie fails
+       (``spare_logic_9_mux2_1_12/S is on spare_logic_9_low_4, not u_core/bist_done``) and
+       passes on the edited database (run 19)
+   * - RV-3
+     - The fix's list of changed masks is empty. The form of ``make fix-masks`` that wrote it
+       sent the two wire lists through an awk program that the installed awk rejects, and the
+       pipeline took its exit status from ``sort``, so make ended without an error.
+     - Minor
+     - Fixed. The target runs ``eco/masks.tcl``, which stops with an error on a missing or
+       empty list, and the list was written again from the edited database.
+     - ``make fix-masks`` on run 19's databases, and the XOR of the sealed GDS files
+   * - RV-4
+     - The memory BIST description (section Registers) still names IRQ_STATUS[9] and
+       IRQ_ENABLE[9] after a completed run only, and the integration notes (sections Release
+       and Start-up) give 0xDF03 as the newest ID. The interface specification and the
+       specification's section BIST already describe release 2.1.
+     - Minor
+     - Fixed. Both documents name the end of a run, completed or aborted, from release 2.1,
+       and ID 0xDF04.
+     - The two documents, read against the RTL patch
+
+The masks that release 2.1 changes were found twice, from the signal wires of the two
+databases and by a layer XOR of the two sealed and filled GDS files. Both agree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layers
+     - Release 2.1 against release 2.0
+   * - Activ, GatPoly, their fill, Cont
+     - Equal
+   * - Metal1
+     - Via1 landings of 15 nets (19 shapes removed, 21 added). Metal1 fill equal.
+   * - Via1 to Via3, Metal2 to Metal4
+     - 17 nets, among them the two held nets ``_00657_`` and ``net13977``, which crossed a
+       changed net and were routed again. Fill of Metal2 to Metal4 differs inside 1,513 to
+       1,761 um by 1,684 to 1,864 um only.
+   * - Via4, Metal5 and its fill, TopVia1, TopMetal1, TopVia2, TopMetal2
+     - Equal
+
+Cases of the release 2.1 review worked through without a fault are listed below. The
+directed testbench starts a run over rows 0 and 1 (72 busy cycles) and pulses the start and
+abort registers of ``dfr_regs`` in a chosen cycle, which is what a BIST_CONTROL write does one
+edge after it is applied. The SPI slave passes one command at a time, so an abort and a
+clearing write of IRQ_STATUS can meet at the registers only one edge apart. The testbench
+places them at one edge, which covers both orders. It ends with 0 errors on the patched RTL.
+On release 2.0's RTL it reports 392 errors, every one from a run that ends aborted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - Case
+     - BIST_STATUS at the end
+     - IRQ_STATUS[9]
+   * - Abort in every cycle of OPEN, SETTLE, MARCH and CLOSE of all three banks (69 cycles)
+     - 0x0004, or 0x000C with start in the same cycle
+     - Set once, one edge after busy falls
+   * - Abort in each drain cycle, including the cycle in which the run completes
+     - 0x0002
+     - Set once
+   * - Abort alone in the seven cycles after the end
+     - 0x0002
+     - Set once, by the run
+   * - Clearing write at each edge from six before to six after the event edge
+     - 0x0002
+     - Set once, and stays set when the write meets the event edge
+   * - Abort and clearing write at one edge in each cycle of a run, the bit still set by
+       the run before
+     - 0x0004 or 0x0002
+     - Cleared, then set once by the run's end
+   * - ``rst_n`` in each cycle of a run, then a new run
+     - Reset values, then 0x0002
+     - Not set by the reset, set once by the new run
+   * - A second run started in each of the five cycles after the first ends, with and
+       without an abort in its first cycles
+     - 0x0002 or 0x0004
+     - One event for each run
+   * - Start refused by a channel out of reset, start and abort while idle, abort while idle
+     - 0x000A, 0x0002 after the run, unchanged
+     - Not set, set once by the run, not set
+   * - Start and abort written together during a run, start written again during a run
+     - 0x000C, 0x0009
+     - Set once, not set by the refused start
+
+The five changed registers were checked on the netlists. Their fan-in cones were cut from
+release 2.0's and release 2.1's final netlists at register outputs (362 and 367 cells over the
+same 149 registers) and compared by a Yosys SAT proof with the kit's Liberty functions. The
+D input of ``bist_done_seen`` equals done OR aborted. That of ``irq_status[9]`` equals
+release 2.0's cone with done replaced by done OR aborted. Those of ``cmd_rdata[2:0]`` differ
+from release 2.0's exactly when a read of address 0x00 is loaded, which flips ID 0x3 to 0x4.
+The MUX2 (A0 on aborted, A1 and S on done) gives the OR, the inverter with its input on its
+cluster's tie gives the 1 at ``_34777_`` pin B, and the tie cell gives the 0 at ``_34829_``
+pin B1. Swapping the MUX2's data pins, a tie-high in place of the tie-low, or a signal on
+the inverter's input each make the proof fail. Across all 38,642 instances no other pin
+changed, so no SCD, SCE or clock pin moved and the chains keep their order. The new gates
+take their inputs from scan flip-flops, directly or through existing logic, or from a tie, and
+each reaches a scan flip-flop's D pin, so capture observes them and no new unknown arises in
+test mode. Sign-off equivalence of
+trial run 19a passes against the synthesized netlist and the patched RTL.
+
+Each gate took the nearest cluster with a fitting spare. The constant 1 took ``inv_1`` of
+``spare_regs_1`` at 120.7 um, where ``nand2_1_0`` of the same cluster at 77.2 um gives the same
+1, because the ranking puts fewer inputs ahead of distance. The net never switches, so this
+costs only wire. The AND2 stands 64 um from its load and from the driver of ``_13737_``, which
+grows from 5.2 to 81.9 um, but no nearer cluster holds an AND2 or a MUX2. At the slow corner the
+new outputs slew 0.115 to 0.165 ns into 15 to 26 fF, and ``_34152_``, whose net ``_13230_``
+grew from 162 to 232 um, slews 0.43 ns. No pin outside the pads exceeds its slew or capacitance
+limit, and the electrical check of trial run 19a passes.
+
+Hold is met on the new paths at the fast corner. From ``bist_aborted`` through the MUX2 to
+``bist_done_seen`` the slack is +0.324 ns in func and capture on the final SPEF (launch on the
+group 1 tree at 0.915 ns, capture on group 0 at 1.019 ns) and +0.313 ns in trial run 19a. The
+next smallest are ``irq_status[9]`` at +0.216 ns and ``cmd_rdata[2:0]`` at +0.245 to +0.265 ns,
+on paths that the fix did not change. Trial run 19a's worst setup and hold match release 2.0's
+within 3 ps in every mode and corner (hold +0.052 ns in func at the fast corner). The two held
+nets that were routed again, ``_00657_`` with an SCD load and the reset net ``net13977``, moved
+their slacks by 3 ps at most.
+
+The router's antenna check finds no violation on the edited database, and the antenna check of
+trial run 19a passes. The tie net ``spare_regs_1_low_4`` now holds ``_34829_`` pin B1 and six
+spare inputs, seven in all, and has grown from 60.6 to 120.2 um. A tie on a functional input is
+the cell's normal use, and ``eco/spares.tcl`` counts that load when a later fix takes the same
+tie. ``_29654_`` keeps its input on ``u_core/bist_done`` and drives nothing, so no node floats,
+and it adds 3 fF to a net that switches twice a run.
+
+Not run in this review: a gate-level simulation of the edited netlist with the patched
+testbench, the full-range BIST simulation, the shift simulation and the chain check on the
+edited database, and any crosstalk analysis of the lengthened nets. Trial run 19a left out the
+bench, coverage, mutants and gate-level simulation. It ended in SIGNOFF FAIL on routing and
+DRC (RV-1), with LVS passing 24 of 24 items, and its goals and record errors come from the
+parts that it left out (no bench figure, no row in the run table).

@@ -11,17 +11,52 @@ the views that are handed over for integration.
 Release
 =======
 
-Release 2.0 is commit 419490b (tag 2.0). Run 18, ``make signoff`` from a clean checkout at
-that commit, gave SIGNOFF PASS at ``gavdos_dfr`` with every one of the project's own
-measurements passing, and ``signoff run --release`` on the same checkout passed too (record
-``runs/012_release_2_0.rst``). The views described below were built and read back from run
-18's final database. Later commits add the run's record, reports, pictures and documents, and
-none changes a file that the flow reads.
+Release 2.1 is release 2.0's final database with the metal-only fix ``bist_end_irq``: the end of
+every BIST run, completed or aborted, sets IRQ_STATUS[9], and ID reads 0xDF04 (Gavdos-DFR
+interface specification, section Releases). Its base layers are release 2.0's. The fix is made
+from four spare gates and a spare tie cell, and it changes Metal1 to Metal4 and Via1 to Via3
+only. Run 19, ``make signoff`` from a clean checkout, built release 2.0 and then the fix on its
+final database and signed off both (record ``runs/013_release_2_1.rst``).
 
-Releases 1.0 (tag 1.0, run 16) and 1.1 (tag 1.1, run 17, the functional ECO ``realign`` on
-release 1.0's database) are built from their own tags. Release 2.0 has release 1.1's function
-and ports, its ID reads 0xDF03, its test mode captures no unknown bit behind the SRAMs, and
-its rows hold spare cells (Gavdos-DFR interface specification, section Releases).
+Each release is built from the commit that its signed-off run was made at. A fresh clone holds
+branch main and no tags, so a release is checked out by its commit, for example
+``git checkout b554026``. A tag can be made on that commit where a name is wanted, for
+example ``git tag 2.1 b554026``. Commits after a release's commit add its record, reports,
+pictures and documents, and none changes a file that the flow reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 12 56
+
+   * - Release
+     - ID
+     - Commit
+     - Run
+     - Content
+   * - 1.0
+     - 0xDF01
+     - df5e635
+     - 16
+     - The chip
+   * - 1.1
+     - 0xDF02
+     - bf2a4d0
+     - 17
+     - Functional ECO ``realign`` on release 1.0's final database
+   * - 2.0
+     - 0xDF03
+     - 419490b
+     - 18
+     - New mask set with release 1.1's function, known capture behind the SRAMs, spare cells
+   * - 2.1
+     - 0xDF04
+     - b554026
+     - 19
+     - Metal-only fix ``bist_end_irq`` on release 2.0's final database
+
+At commit b554026 the flow builds release 2.0 from the same files as at 419490b, and then
+release 2.1. The views described below exist for both, release 2.1's under
+``build/views/bist_end_irq``.
 
 
 Board
@@ -44,8 +79,8 @@ Start-up
 2. Release ``rst_n``. Each clock domain leaves reset after two edges of its own clock. The SPI
    domain needs two ``spi_sclk`` rising edges with ``spi_csn`` high before the first
    transaction is accepted.
-3. Read ID to check the SPI link. Release 2.0 reads 0xDF03, release 1.1 0xDF02 and release
-   1.0 0xDF01.
+3. Read ID to check the SPI link. Release 2.1 reads 0xDF04, release 2.0 0xDF03, release 1.1
+   0xDF02 and release 1.0 0xDF01.
 4. Write FRAME and CHANNEL_CONFIG, then IRQ_ENABLE. The reset values give K = 32, C = 2,
    R = 32 and T = 0, so an unconfigured part already drains the peak workload.
 5. Each channel waits for its next strobe, which becomes interval 0 of its first frame.
@@ -72,7 +107,9 @@ The BIST is started over SPI while all four channels are held in reset. BIST_LAS
 the last row tested (1023 for the full range, which takes about 30 core cycles per row).
 When BIST_STATUS shows done, the four 64-bit signatures are read from BIST_SIGNATURE and
 compared with the fault-free values, which the reference model in ``model/`` computes for any
-row range.
+row range. On release 2.1 ``irq`` (with IRQ_ENABLE[9]) signals the end of every run, an
+aborted one too. On earlier releases it signals a completed run only, so software that may
+abort a run must poll BIST_STATUS.
 
 
 Scan
@@ -447,9 +484,10 @@ Functional ECOs
 A functional fix can be made on a signed-off database instead of a new run of the flow.
 The patched RTL is resynthesized, the fan-in cones of the registers in the changed modules
 are compared with those of the start database, and only the registers whose cones differ
-are mended. New cells are placed in filler sites beside the logic they serve, and only the
-nets whose pins change are routed again. The tools are in ``eco/`` and the make targets in
-``eco/fix.mk``.
+are mended. The new gates are then either placed as new cells in filler sites beside the
+logic they serve, or made from the start database's spare cells in the metal layers alone.
+Only the nets whose pins change are routed again. The tools are in ``eco/`` and the make
+targets in ``eco/fix.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +505,14 @@ nets whose pins change are routed again. The tools are in ``eco/`` and the make 
        registers and writes the patch plan with its cuts and new cells. The plan is checked
        on fresh patterns before it is written.
    * - ``eco/edit.tcl``
-     - Applies the plan to the start database and reroutes the touched nets.
+     - Applies the plan to the start database with new cells in filler sites and reroutes the
+       touched nets.
+   * - ``eco/spares.tcl``
+     - Makes the plan's gates from spare cells and routes the changed nets in metal only
+       (section Metal-only fixes).
+   * - ``eco/wires.tcl``, ``eco/masks.tcl``
+     - List every signal wire shape of two databases and give, by layer, the shapes that a fix
+       removed and added (``make fix-masks``).
 
 The patterns are no proof of equivalence. Every fix must pass sign-off, whose equivalence
 check compares the edited netlist with the resynthesized RTL.
@@ -492,14 +537,19 @@ inputs are in ``eco/<fix>/`` unless ``FIX_DIR`` names another folder.
    * - ``modules.tcl``
      - Sets ``eco_prefixes``, the instance paths of the changed modules (for example
        ``u_core/u_regs/``). Only registers under these paths are compared.
+   * - ``settings.mk``
+     - Optional make settings of the fix. ``FIX_EDIT = spares`` selects the metal-only edit,
+       ``FIX_SPARE_DISTANCE`` the farthest spare in micrometres from a gate's loads (250 by
+       default), and ``FIX_TOP_LAYER`` the top layer of the new wires (Metal5 by default).
 
 Each fix also has its own sign-off configuration, ``signoff/gavdos_dfr_<fix>.toml``. It
 includes the locked limits and the common configuration unchanged, and it reads the design
 from the patched copy (``build/fix/<fix>/src/design.json``) and the layout from the flow
 variant ``<fix>``. Its ``[frozen]`` table names the start database and keeps ports, clock
-tree, placement, pins, pin order and outline. Its goals are its own. They bound the cells
-added, removed and resized and the nets rerouted, set from the plan's report before the
-run, and the slack in every mode and corner against the start database.
+tree, placement, pins, pin order and outline, and for a metal-only fix also the base layers
+and every layer that the new wires do not reach. Its goals are its own. They bound the
+cells added, removed, moved and resized and the nets rerouted, set from the edit's report,
+and the slack in every mode and corner against the start database.
 
 New cells are named ``<fix>_<n>`` and the fillers that refill their rows
 ``FILLER_<fix>_<n>``. ``FIX`` must not be ``base`` or ``eco``, because the fix writes its
@@ -527,7 +577,8 @@ The targets are run in this order, and ``signoff run signoff/gavdos_dfr_<fix>.to
        in ``plan.rpt``.
    * - ``fix-edit``
      - The plan applied and routed, written as the variant's ``6_1_fill.odb`` with the start
-       database's constraints.
+       database's constraints. For a metal-only fix, ``build/fix/<fix>/spares.rpt`` gives the
+       spare that makes each gate and the nets routed.
    * - ``fix-final``
      - The flow's final stage on the variant.
    * - ``fix-gds``
@@ -535,6 +586,8 @@ The targets are run in this order, and ``signoff run signoff/gavdos_dfr_<fix>.to
    * - ``fix-views``
      - The hand-off views under ``build/views/<fix>``, each read back once.
        ``fix-views-spef-check`` compares their SPEF files with sign-off's.
+   * - ``fix-masks``
+     - The signal-wire layers that the fix changed, in ``build/fix/<fix>/masks.txt``.
 
 The start database is the final database of the flow's repair variant
 (``build/orfs/results/ihp-sg13g2/gavdos_dfr/eco/6_final.odb``). Another one can be given as
@@ -546,12 +599,13 @@ Release 1.1
 -----------
 
 Release 1.1 was made in this way, as the fix ``realign`` on release 1.0's final database.
-Its patches and ``modules.tcl`` are kept at tag 1.1 under ``eco/realign/`` and can be read
-with ``git show 1.1:eco/realign/rtl.patch``. Release 2.0 carries release 1.1's change in its
-RTL, so these patches no longer apply to the project tree. To rebuild the fix, they are
+Its patches and ``modules.tcl`` are kept at commit bf2a4d0 under ``eco/realign/`` and can be
+read with ``git show bf2a4d0:eco/realign/rtl.patch``. Release 2.0 carries release 1.1's change
+in its RTL, so these patches no longer apply to the project tree. To rebuild the fix, they are
 copied into a folder given as ``FIX_DIR``, ``realign_prefixes`` in ``modules.tcl`` is
-renamed ``eco_prefixes``, and ``FIX_TREE`` names a tree of tag 1.0. On those inputs the
-tools give release 1.1's plan exactly.
+renamed ``eco_prefixes``, and ``FIX_TREE`` names a tree of commit df5e635 (release 1.0). On
+those inputs the tools give release 1.1's plan exactly, with the new cells in filler sites
+(``FIX_EDIT = cells``, the default).
 
 .. list-table::
    :header-rows: 1
@@ -568,11 +622,38 @@ tools give release 1.1's plan exactly.
    * - Nets rerouted
      - 75
 
-Spare cells
------------
+Metal-only fixes
+----------------
 
-Release 2.0 has spare cells in clusters named ``spare_*``, with their inputs tied low and
-their outputs unloaded. ``eco/edit.tcl`` does not use them. It places every new cell in
-filler sites and does not reconnect spares, so every fix made with it changes the base
-layers. A metal-only fix needs an edit step that maps the plan's new cells onto spares of
-the same function and connects them in metal only. That step has not been written.
+From release 2.0 the rows hold 46 clusters of spare cells (Gavdos-DFR specification,
+section Spare cells). With ``FIX_EDIT = spares``, ``eco/spares.tcl`` makes each new gate of
+the plan from a free spare, whose output drives nothing and whose inputs are all on a tie
+net. A spare fits a gate when its function, with each input left on the tie-low net or
+given one of the gate's inputs, equals the gate's truth table. An unused NAND or AND input is
+therefore joined to a used input, since the clusters hold tie-low cells only. A constant 0
+is taken from a cluster's tie cell with room for the load, and a constant 1 from a spare
+inverter whose input stays tied. The gates are taken loads first, so that a gate driving
+another new gate is placed by that gate's spare. For each gate the cluster nearest the
+middle of its loads that has a fitting spare is chosen, and in it the spare with the fewest
+inputs, then the fewest rewired pins. The stage fails with a message, and changes nothing,
+when the nearest fitting spare is farther than ``FIX_SPARE_DISTANCE``. The spare flip-flops
+are never used, because their clocks are tied low and a clocked flop would change the tree.
+
+The edit moves pins only. A spare's inputs leave their tie net for the gate's nets, and its
+output drives the gate's loads. A net that is left with its driver alone, such as the
+output of a gate that the patch cut from its only load, is removed and that output is left
+open. The nets whose pins changed are routed from scratch on Metal2 to ``FIX_TOP_LAYER``.
+Every other signal net is held, with its wires copied as special wires, which both routers
+take as fixed shapes. Its own wiring is set aside and put back unchanged after routing. A
+held wire that crosses the only access of a spare pin gives a short that the router cannot
+mend, because the pin had no net when the layout was routed. The stage then writes those
+nets to ``crossed.txt`` and fails, and make runs it a second time with them routed as well.
+The second try is a new session, because the detailed router keeps its view of the design
+from one run to the next within a session. Antennas are mended by layer changes
+(``repair_antennas -jumper_only``), since a diode would be a new cell, and the stage fails if
+one is left.
+
+The measurement ``make spare-cells`` reads the fix's ``spares.rpt`` through
+``SPARE_FIX_MAP``. A spare in use must be named there and have every input on a net, and a
+tie may hold a pin outside its cluster only when the report names it. ``make spare-map``
+gives the used spares a column in the specification's table and marks them on the map.

@@ -634,6 +634,12 @@ cycle after the change, as the SRAM datasheet requires, and the bank wrapper ass
 rule in simulation. An abort completes the current access and then drops ``A_BIST_EN`` with
 the same idle cycles.
 
+A run ends when its last read has left the read pipeline. BIST_STATUS then shows done for a
+completed run or aborted for an aborted one, and the flag stays until the next accepted
+start. From release 2.1 the end of every run sets IRQ_STATUS[9] once, completed or
+aborted. Releases 1.0 to 2.0 set it on completion only, so a host that aborts a run must
+poll BIST_STATUS there. A refused start and an abort while no run is active set nothing.
+
 Each read's 64-bit data enters the MISR of its channel in access order, five reads per row
 and bank. A BIST read given to the bank wrapper in cycle n is in ``capture_or`` in cycle
 n+3. The MISR (Digital Systems Testing: Techniques and Examples, section 10.6) is updated
@@ -997,6 +1003,13 @@ apart. They are the only cells of the final netlist with every input tied and no
 read, which ``make spare-cells`` checks. ``make spare-map`` writes the table below and the
 map ``runs/spare_cells.png`` from the final database.
 
+Release 2.1 is the first fix made from spares, in the metal and via layers alone
+(Gavdos-DFR integration notes, section Metal-only fixes). It uses four spares in three
+clusters beside the register block (an AND2, a MUX2 as a two-input OR, and two inverters,
+one with its input left tied as a constant 1) and one tie cell as a constant 0. A spare in
+use drives a load and counts as logic, and the table below, from release 2.1's final
+database, gives each cluster's unused and used spares apart.
+
 .. include:: spare_cells.rst
 
 
@@ -1080,7 +1093,9 @@ run once per test, selected with ``+test=<name>``.
        addresses
    * - ``bist``
      - Short-range BIST with start refused while channels run, start, abort and restart,
-       and signatures compared with the model
+       and signatures compared with the model. From release 2.1 also the end-of-run
+       interrupt after aborts in each state of the run, after completion, refused starts,
+       idle aborts, start and abort together, and around the clearing write
    * - ``test_mode``
      - Test-mode clocking seen on ``mac_clk`` (group 3): shift pulses at core edges 4n + 3,
        one idle shift cycle, a single capture pulse and another idle cycle after
