@@ -2,7 +2,7 @@
 import pya
 
 colours = {"die": 0xffffff, "core": 0xf4f4f4, "macro": 0x6a8caf, "pad": 0xb08040, "cell": 0x9acd82, "flop": 0x3c7a2c,
-           "tree": 0xc03030, "spare": 0xe09000, "used": 0x8020c0}
+           "tree": 0xc03030, "spare": 0xe09000, "used": 0x2040ff}
 order = ["die", "core", "macro", "pad", "cell", "flop", "tree", "spare", "used"]
 
 layout = pya.Layout()
@@ -14,6 +14,9 @@ with open(globals()["boxes"]) as listing:
     for line in listing:
         kind, *numbers = line.split()
         x1, y1, x2, y2 = (float(value) for value in numbers)
+        # a spare in use is drawn larger than its cluster, so that it shows at map scale
+        if kind == "used":
+            x1, y1, x2, y2 = x1 - 22, y1 - 22, x2 + 22, y2 + 22
         top.shapes(layers[kind]).insert(pya.DBox(x1, y1, x2, y2))
 
 view = pya.LayoutView()
