@@ -363,7 +363,11 @@ every rising ``core_clk`` edge of the protocol. The kit's models have zero delay
 script gives the flop and latch outputs 0.1 ns in a copy of the models. Without that, a flop
 behind a deeper clock branch would sample the new value of its neighbour.
 
-.. list-table:: Results on the final databases of runs 18 (release 2.0) and 17 (release 1.1)
+Release 2.1 rewires spare gates between scan flops in the metal layers. No ``SCD``, ``SCE`` or
+clock pin changes, so the chains and their order are release 2.0's, and the new gates are
+observed through capture like any other logic.
+
+.. list-table:: Results on the final databases of runs 19 (release 2.1), 18 (release 2.0) and 17 (release 1.1)
    :header-rows: 1
    :widths: 26 74
 
@@ -376,6 +380,8 @@ behind a deeper clock branch would sample the new value of its neighbour.
      - Passed. 2,198 tester cycles (85.8 us), reset, flush, load and capture of 5,843 bits
        each, 768 of the captured bits from capture registers, with no bit, ``SCE``, pulse,
        SRAM-enable or ``rst_n`` error and no unknown bit.
+   * - Chain check and shift simulation, run 19, release 2.1
+     - Passed, with the same counts as run 18 and no error or unknown bit.
    * - Shift simulation, run 17, with ``SCAN_ENABLE_RULE=release1``
      - Failed, as it must. The same counts with no bit error, and 768 unknown bits, one for
        each capture register, which release 1.1 leaves on the scan-enable buffer.

@@ -187,3 +187,23 @@ Runs
      - LVS and DRC pass
      - 684,384 (51.5% with SRAMs)
      - 012_release_2_0
+   * - Run 19a, release 2.1's metal fix on run 18's final database, working tree (first edit)
+     - GDS; sign-off without the bench checks
+     - +0.607 (func, slow)
+     - 0
+     - +0.052 (func, fast)
+     - 0
+     - routing and DRC fail, 7 Metal2 spacing violations next to held nets' patches; LVS
+       passes
+     - 684,384 (51.5% with SRAMs)
+     - 013_release_2_1
+   * - Run 19, ``make signoff`` from a clean checkout at b554026: release 2.0 and the metal
+       fix bist_end_irq (release 2.1)
+     - GDS of both, whole sign-off of both (PASS and PASS), every own measurement passes
+     - +0.607 (func, slow)
+     - 0
+     - +0.052 (SRAM ``A_DIN``, func, fast)
+     - 0
+     - LVS and DRC pass
+     - 684,384 (51.5% with SRAMs)
+     - 013_release_2_1
