@@ -513,6 +513,9 @@ targets in ``eco/fix.mk``.
    * - ``eco/wires.tcl``, ``eco/masks.tcl``
      - List every signal wire shape of two databases and give, by layer, the shapes that a fix
        removed and added (``make fix-masks``).
+   * - ``eco/coupling.py``, ``eco/crosstalk.tcl``
+     - Scale the coupling capacitance on a fix's changed nets and time each mode and corner
+       with it (``make fix-crosstalk``).
 
 The patterns are no proof of equivalence. Every fix must pass sign-off, whose equivalence
 check compares the edited netlist with the resynthesized RTL.
@@ -588,12 +591,33 @@ The targets are run in this order, and ``signoff run signoff/gavdos_dfr_<fix>.to
        ``fix-views-spef-check`` compares their SPEF files with sign-off's.
    * - ``fix-masks``
      - The signal-wire layers that the fix changed, in ``build/fix/<fix>/masks.txt``.
+   * - ``fix-crosstalk``
+     - A static bound on crosstalk at the changed nets, one report a mode and corner in
+       ``build/fix/<fix>/crosstalk`` (section Crosstalk bound).
 
 The start database is the final database of the flow's repair variant
 (``build/orfs/results/ihp-sg13g2/gavdos_dfr/eco/6_final.odb``). Another one can be given as
 ``FIX_START``, with its constraints beside it under the same name. The patches are applied
 to the project tree unless ``FIX_TREE`` names another tree, which must hold the RTL that the
 start database was built from.
+
+Crosstalk bound
+---------------
+
+Sign-off times each coupling capacitor as a capacitor to ground, so the new wires of a fix can
+change a neighbour's delay by more than its figures show. ``make fix-crosstalk`` bounds this
+for the nets that the fix routed. The final database is extracted as the repair rounds extract
+it, with coupling capacitors, and the wire capacitance is scaled as sign-off scales it (1.12 at
+the slow corner, 0.88 at the fast one). Each coupling capacitor with an end on a changed net is
+then written at twice its value, for a neighbour that switches the other way, and at zero, for
+one that switches with it. Every mode is timed at both corners, one mode and corner a session,
+with the unscaled extraction and with each of the two scaled ones.
+
+The bound passes when the design's worst setup and hold slack stay at or above 0 ns under both
+scalings, and so does every path through a changed net or through a neighbour with 0.5 fF or
+more of coupling to one. The reports give these paths' slack, the largest change of a clock
+arrival and the design's slack for each scaling. A path whose data net slows while its clock
+net speeds up is not formed, and glitches on quiet nets are not judged.
 
 Release 1.1
 -----------

@@ -24,7 +24,7 @@ endif
 FIX_SRC = $(FIX_BUILD)/src
 FIX_PATCHES = $(FIX_DIR)/rtl.patch $(wildcard $(addprefix $(FIX_DIR)/,model.patch bench.patch scripts.patch))
 
-.PHONY: fix-src fix-synth fix-plan fix-edit fix-final fix-gds fix-views fix-views-spef-check fix-masks
+.PHONY: fix-src fix-synth fix-plan fix-edit fix-final fix-gds fix-views fix-views-spef-check fix-masks fix-crosstalk
 
 fix-src: $(FIX_SRC)/design.json
 
@@ -154,3 +154,31 @@ fix-masks:
 	LC_ALL=C sort -o $(FIX_BUILD)/wires_fix.txt $(FIX_BUILD)/wires_fix.txt
 	tclsh eco/masks.tcl $(FIX_BUILD)/wires_start.txt $(FIX_BUILD)/wires_fix.txt > $(FIX_BUILD)/masks.txt
 	cat $(FIX_BUILD)/masks.txt
+
+# crosstalk bound: the coupling on the changed nets doubled (neighbours switching the other
+# way) and taken away (switching with them), in every mode at both corners, from the
+# extraction that the repair rounds use, with the wire capacitance that each corner reads
+FIX_CROSSTALK = $(FIX_BUILD)/crosstalk
+
+fix-crosstalk:
+	rm -rf $(FIX_CROSSTALK)
+	mkdir -p $(FIX_CROSSTALK)
+	EXTRACT_ODB=$(FIX_RESULTS)/6_final.odb EXTRACT_SPEF=$(FIX_CROSSTALK)/extracted.spef \
+	  openroad -no_init -threads 4 -exit -log $(FIX_CROSSTALK)/extract.log flow/scripts/eco_extract.tcl
+	set -e; for corner in slow fast; do \
+	  wire_cap=1.12; [ $$corner = slow ] || wire_cap=0.88; \
+	  python3 eco/coupling.py --spef $(FIX_CROSSTALK)/extracted.spef --changed $(FIX_BUILD)/routed.txt \
+	    --c-unit $$wire_cap --neighbours $(FIX_CROSSTALK)/$${corner}_neighbours.txt \
+	    --factor 1 --out $(FIX_CROSSTALK)/$${corner}_nominal.spef \
+	    --factor 2 --out $(FIX_CROSSTALK)/$${corner}_opposite.spef \
+	    --factor 0 --out $(FIX_CROSSTALK)/$${corner}_together.spef; \
+	done
+	status=0; for corner in slow fast; do for mode in func shift capture; do \
+	  ECO_DATABASE=$(FIX_RESULTS)/6_final.odb ECO_LIB_DIR=$(ORFS_WORK)/lib ECO_CORNER=$$corner ECO_MODE=$$mode \
+	    ECO_NEIGHBOURS=$(FIX_CROSSTALK)/$${corner}_neighbours.txt ECO_REPORT=$(FIX_CROSSTALK)/$${mode}_$$corner.rpt \
+	    ECO_SPEF_NOMINAL=$(FIX_CROSSTALK)/$${corner}_nominal.spef \
+	    ECO_SPEF_OPPOSITE=$(FIX_CROSSTALK)/$${corner}_opposite.spef \
+	    ECO_SPEF_TOGETHER=$(FIX_CROSSTALK)/$${corner}_together.spef \
+	    openroad -no_init -threads 4 -exit -log $(FIX_CROSSTALK)/$${mode}_$$corner.log eco/crosstalk.tcl || status=1; \
+	  cat $(FIX_CROSSTALK)/$${mode}_$$corner.rpt || status=1; \
+	done; done; exit $$status

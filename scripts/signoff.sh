@@ -29,9 +29,9 @@ if [ "${SIGNOFF_RECORD:-1}" = 0 ] && [ -f runs/signoff.csv ]; then
 fi
 
 # one level: configuration, final database, the tree whose RTL and benches it was built from,
-# and for a metal fix the report of the spares that it uses
+# and for a metal fix its name and the report of the spares that it uses
 level() {
-    local label=$1 config=$2 final=$3 tree=$4 spare_map=${5:-}
+    local label=$1 config=$2 final=$3 tree=$4 fix=${5:-} spare_map=${6:-}
     if [ ! -f "$final" ]; then
         echo "=== $label: no final database $final"
         failed=$((failed + 1))
@@ -47,6 +47,9 @@ level() {
     step "$label: utilization" make utilization MEASURE_PLACED_ODB=$final MEASURE_OUT=build/measure/$label
     step "$label: spare cells" make spare-cells MEASURE_ODB=$final MEASURE_OUT=build/measure/$label \
         ${spare_map:+SPARE_FIX_MAP=$spare_map}
+    if [ -n "$fix" ]; then
+        step "$label: crosstalk bound on the changed nets" make fix-crosstalk FIX=$fix
+    fi
     step "$label: shift IR" make shift-ir MEASURE_ODB=$final MEASURE_OUT=build/measure/$label
     step "$label: full-range BIST simulation" env BIST_ODB=$PWD/$final \
         $tree/scripts/bist_sim/run.sh $PWD/build/measure/$label/bist_sim
@@ -54,7 +57,7 @@ level() {
 
 level release_2_0 signoff/gavdos_dfr.toml $results/eco/6_final.odb .
 level release_2_1 signoff/gavdos_dfr_bist_end_irq.toml $results/bist_end_irq/6_final.odb \
-    build/fix/bist_end_irq/src build/fix/bist_end_irq/spares.rpt
+    build/fix/bist_end_irq/src bist_end_irq build/fix/bist_end_irq/spares.rpt
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
