@@ -22,7 +22,7 @@ Each release is built from the commit that its signed-off run was made at. A fre
 branch main and no tags, so a release is checked out by its commit, for example
 ``git checkout b554026``. A tag can be made on that commit where a name is wanted, for
 example ``git tag 2.1 b554026``. Commits after a release's commit add its record, reports,
-pictures and documents, and none changes a file that the flow reads.
+pictures, documents and later measurements, and none changes how a database or GDS is built.
 
 .. list-table::
    :header-rows: 1

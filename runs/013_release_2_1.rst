@@ -354,7 +354,8 @@ Failed or unchecked
 Run 19a's first edit failed sign-off's routing and DRC checks (seven Metal2 spacing
 violations), as told above, and is not a release. Not run for release 2.1: the kit's extra DRC
 rules, as for every release above 10,000 cells, crosstalk on the nets that the fix lengthened
-(``_13230_`` from 162 to 232 um, ``_13737_`` from 5 to 82 um), and capture-mode current. An
+(``_13230_`` from 162 to 232 um, ``_13737_`` from 5 to 82 um), and capture-mode current.
+Run 20 later bounded that crosstalk (``runs/014_crosstalk_bound.rst``). An
 aborted run that ends in the cycle of its clearing write cannot be reached over SPI, so the
 bench does not cover it (Gavdos-DFR design review, section Release 2.1 metal fix). The spare
 flip-flops stay unusable for a metal-only fix, because their clocks are tied low.

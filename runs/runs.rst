@@ -207,3 +207,14 @@ Runs
      - LVS and DRC pass
      - 684,384 (51.5% with SRAMs)
      - 013_release_2_1
+   * - Run 20, ``make signoff`` from a clean checkout at 3c0fd6f on a replaced machine: release
+       2.0 and release 2.1; then ``make fix-crosstalk`` (f8dce46) on its release 2.1 database
+     - GDS of both, whole sign-off of both (PASS and PASS), every own measurement passes,
+       ``runs/signoff.csv`` unchanged; crosstalk bound passes in every mode and corner
+     - +0.607 (func, slow); +0.607 with the coupling bound
+     - 0
+     - +0.052 (SRAM ``A_DIN``, func, fast); +0.052 with the coupling bound
+     - 0
+     - LVS and DRC pass
+     - 684,384 (51.5% with SRAMs)
+     - 014_crosstalk_bound

@@ -31,7 +31,7 @@ own measurements on both. **Release 2.1 is signed off**, as releases 1.0 to 2.0 
 A release is built from its commit. A fresh clone holds branch main and no tags, so check out
 the commit (`git checkout b554026`), and make a tag on it where a name is wanted
 (`git tag 2.1 b554026`). Commits after a release's commit add its record, figures, reports,
-pictures and documents, and none changes a file that the flow reads. Release 1.1's patches,
+pictures, documents and later measurements, and none changes how a database or GDS is built. Release 1.1's patches,
 make fragment and sign-off configuration are at bf2a4d0 under `eco/realign/` and `signoff/`.
 
 Release 2.1 (record in `runs/013_release_2_1.rst`) keeps release 2.0's base layers, clock tree,
@@ -46,7 +46,9 @@ built on release 1.0's floorplan, pinout, clock distribution, grid and constrain
 release 1.1's change in its RTL, known capture behind the SRAMs in test mode (`doc/scan.rst`,
 section SRAM capture registers) and 46 clusters of 690 spare gates (`doc/plan.rst`, section
 Spare cells). The targets table gives release 2.0's figures from run 18 and release 2.1's
-from run 19 where they differ. `runs/signoff.csv` holds run 19's figures of both releases.
+from run 19 where they differ. `runs/signoff.csv` holds run 19's figures of both releases,
+which run 20 repeated byte for byte from a clean checkout on a replaced machine. The fix's
+crosstalk bound (`make fix-crosstalk`, run 20) passes in every mode and corner.
 `signoff/pending` is empty.
 
 RTL freeze: the RTL (`rtl/`) is frozen at commit ef187e0, release 2.0's change. Release 2.1's
@@ -80,6 +82,7 @@ and the flow still rebuild release 2.0's database. The earlier freeze was at 34b
 | Coverage | 90% of lines and branches | 100% of lines, 98.7% of branches | 100% of lines, 99.2% of branches (patched bench) | `signoff` coverage |
 | Gate-level simulation, equivalence | every run, proof | every bench run on both netlists from four starts; final netlist proved equal to the synthesized netlist and to the RTL | as 2.0, against the patched RTL and its synthesis | `signoff` gatesim, equiv, rtl |
 | DRC, LVS | clean | both pass; DRC runs the kit's main rules with density, as a release does above 10,000 cells | as 2.0 | `signoff` drc, lvs |
+| Crosstalk on a fix's changed nets (the project's bound) | no negative slack | n/a | coupling on the 16 routed nets at twice and at zero its value: worst setup +0.607 ns (func, slow), hold +0.052 ns (func, fast), test modes within 4 ps of the unscaled slack; run 20 | `make fix-crosstalk` |
 
 Against release 1.1, release 2.0's setup gained 0.34 ns in func and in the test modes on a new
 placement. Clock insertion rose by 35 ps and skew by 25 ps, and `dmd_clk`'s port skew by
@@ -103,11 +106,15 @@ chains, spare cells, repair rounds after routing, seal ring and fill, and releas
 made from spares on it; sign-off of both; the project's own measurements on both; the views,
 reports and pictures of both releases. These figures come from run 19 at b554026 (release 2.1)
 and run 18 at 419490b (release 2.0), which run 19 rebuilt bit for bit (equal DEF and netlist).
+Run 20, `make signoff` at 3c0fd6f on a replaced machine, gave the same figures for both
+releases, and the crosstalk bound comes from its release 2.1 database with the tools of
+f8dce46 (`runs/014_crosstalk_bound.rst`).
 
 Open: nothing in `signoff/pending`. Not checked by the project: the kit's extra DRC rules
 (a release above 10,000 cells leaves them out; they had not ended after an hour on run 11),
-capture current and IR in capture mode, crosstalk on the nets that release 2.1 lengthened, and
-timing of the hand-off views in a package or board flow (`doc/integration.rst`, Readback). A
+capture current and IR in capture mode, crosstalk beyond the bound of `make fix-crosstalk`
+(glitches on quiet nets, a data net slowed while its clock speeds up, nets away from a fix),
+and timing of the hand-off views in a package or board flow (`doc/integration.rst`, Readback). A
 fix made from spares needs a fitting spare within 250 um of its loads, which the clusters give
 near the register block, frame states, schedulers and formatter. The spare flip-flops cannot
 serve a fix without a change of the clock tree. `signoff`'s structure check finds no spare as
@@ -132,7 +139,7 @@ nothing.
 | `make reports` | Timing, clock, port, IR and hold-buffer reports by mode and corner under `build/reports`, from a sign-off run and the measurements |
 | `make scan_chains`, `make spare-map` | The chain list `doc/scan_chains.rst` with the full shift order under `build/docs`, and the spare-cell table `doc/spare_cells.rst` with `runs/spare_cells.png` |
 | `make pictures` | `runs/layout.png` and `runs/clock_tree.png` from the final database |
-| `make fix-src` to `make fix-views`, `make fix-masks` | A functional ECO named by `FIX` on the final database, with new cells or from spares in metal only, its views and its changed layers (`eco/fix.mk`, `doc/integration.rst`, section Functional ECOs) |
+| `make fix-src` to `make fix-views`, `make fix-masks`, `make fix-crosstalk` | A functional ECO named by `FIX` on the final database, with new cells or from spares in metal only, its views, its changed layers and the crosstalk bound on its changed nets (`eco/fix.mk`, `doc/integration.rst`, section Functional ECOs) |
 | `make release-fix` | Release 2.1: the fix `bist_end_irq` on release 2.0's final database, to its sealed GDS |
 | `make model` | The Murphi models (needs the Debian package `rumur`) |
 
@@ -140,7 +147,8 @@ From a clean checkout at eight threads (run 19): synthesis to detailed placement
 the clock distribution with the spares 1, global routing 6, detailed routing 15, the repair
 rounds 41, the final stage with seal ring and fill 6, release 2.1's fix to its sealed GDS 10
 (the edit itself 3, in two tries), `signoff run` 24 for release 2.0 and 31 for release 2.1,
-and the own measurements 6 for each, 144 minutes in all. `make views` and `make fix-views`
+and the own measurements 6 for each, 144 minutes in all. Run 20 took 130 minutes on a
+replaced machine, and `make fix-crosstalk` takes 5 minutes at four threads. `make views` and `make fix-views`
 take about 3 minutes each at three threads.
 
 Tools the project needs: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
@@ -155,7 +163,7 @@ Verilator with a C++ compiler, Icarus Verilog, KLayout with its Python module
 | `murphi/` | Model check of the bank sharing |
 | `flow/` | ORFS configuration, SDC by mode and the flow's Tcl hooks |
 | `scripts/` | The repair rounds, the project's own checks and measurements, views, reports and pictures |
-| `eco/` | The functional ECO tools (cone dump and comparison, edit with new cells or from spares, route check, changed layers) and their make targets; release 2.1's patches in `eco/bist_end_irq/`; release 1.1's patches are at bf2a4d0 |
+| `eco/` | The functional ECO tools (cone dump and comparison, edit with new cells or from spares, route check, changed layers, crosstalk bound) and their make targets; release 2.1's patches in `eco/bist_end_irq/`; release 1.1's patches are at bf2a4d0 |
 | `signoff/` | Sign-off configuration, the description that a fix's configuration shares with it, locked limits and the pending list |
 | `doc/` | Specification (`plan.rst`), interface, scan description and chain list, BIST description, integration notes with the hand-off views, design review, model check |
 | `runs/` | Table of runs, a record of each run that decided something, report excerpts, pictures and `signoff.csv` |
