@@ -39,8 +39,14 @@ release 2.0 and 26 for release 2.1. The final files, for a later run to compare:
    * - Release 2.1 ``bist_end_irq/6_final.v``
      - 86395fbbd313935f58e1b6669e192bab
 
-A CI run (``.ci/run`` in a fresh clone at 3c0fd6f, ``NUM_CORES=4``) passed 9 of 9 steps in 11
-minutes.
+``signoff run --release`` on the fix's configuration, in run 20's clone afterwards with an
+``--out`` of its own, passed in 27 minutes at eight jobs::
+
+    PASS  record       38 of 38 items passed, 0 s
+    SIGNOFF PASS gavdos_dfr_bist_end_irq: 31 passed; not applicable: rebuilt, levels, faults
+
+A CI run (``.ci/run`` in a fresh clone with an empty home folder, ``NUM_CORES=4``) passed 9 of
+9 steps in 11 minutes at 3c0fd6f, and again at 70494a6.
 
 Crosstalk bound
 ---------------
