@@ -28,15 +28,7 @@ model:
 ci:
 	scripts/ci.sh
 
-# release 2.1 is the metal-only fix bist_end_irq on release 2.0's final database
-RELEASE_FIX := bist_end_irq
-
-.PHONY: release-fix
-
-release-fix: gds
-	$(MAKE) fix-src fix-gds FIX=$(RELEASE_FIX)
-
-signoff: gds release-fix
+signoff: gds
 	scripts/signoff.sh
 
 clean:

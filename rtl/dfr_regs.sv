@@ -69,7 +69,9 @@ module dfr_regs (
     logic        drop_sync;
     logic        drop_seen;
     logic        input_drop;
-    logic        bist_done_seen;
+    logic        bist_end;
+    logic        bist_end_seen;
+    logic        frame_accept;
     logic [9:0]  irq_events;
     logic [9:0]  irq_status;
     logic [9:0]  irq_enable;
@@ -133,14 +135,22 @@ module dfr_regs (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             drop_seen <= 1'b0;
-            bist_done_seen <= 1'b0;
+            bist_end_seen <= 1'b0;
         end else begin
             drop_seen <= drop_sync;
-            bist_done_seen <= bist_done;
+            bist_end_seen <= bist_end;
         end
     end
 
-    assign irq_events = {bist_done && !bist_done_seen, overrun_pulse, discard_pulse, input_drop};
+    // done or aborted holds until the next accepted start, so each run gives one edge
+    assign bist_end = bist_done || bist_aborted;
+    assign irq_events = {bist_end && !bist_end_seen, overrun_pulse, discard_pulse, input_drop};
+
+    // frame length
+    // A lower K is taken only while every channel is in reset.  Frames of the new K would
+    // otherwise arrive faster than the longer frames still waiting could drain, and find no
+    // free region.
+    assign frame_accept = cmd_wdata[4:0] >= frame_intervals_m1 || &channel_in_reset;
 
     // configuration
     always_ff @(posedge clk or negedge rst_n) begin
@@ -160,7 +170,7 @@ module dfr_regs (
                 channel_reset_req <= cmd_wdata[4:1];
                 output_reset_req <= cmd_wdata[5];
             end
-            if (cmd_addr == ADDR_FRAME) begin
+            if (cmd_addr == ADDR_FRAME && frame_accept) begin
                 frame_intervals_m1 <= cmd_wdata[4:0];
             end
             if (block == BLOCK_CHANNEL_CONFIG) begin
@@ -236,7 +246,7 @@ module dfr_regs (
     always_comb begin
         read_value = '0;
         case (cmd_addr)
-            ADDR_ID: read_value = 16'hDF03;
+            ADDR_ID: read_value = 16'hDF05;
             ADDR_CONTROL: read_value = {10'd0, output_reset_req, channel_reset_req, input_reset_req};
             ADDR_FRAME: read_value = {11'd0, frame_intervals_m1};
             ADDR_STATUS: read_value = {5'd0, bist_busy, frame_ready, output_in_reset, channel_in_reset, input_in_reset};

@@ -73,9 +73,10 @@ module dfr_spi_slave (
     );
 
     // miso
-    // read data is taken at rise 16 only when the acknowledge of this request has crossed back
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // read data is taken at rise 16 only when the acknowledge of this request has crossed back.
+    // csn high clears the output with the counter, so a cut read leaves miso low.
+    always_ff @(posedge clk or negedge count_rst_n) begin
+        if (!count_rst_n) begin
             spi_miso <= 1'b0;
             shift_out <= '0;
         end else if (bit_count < 6'd15) begin

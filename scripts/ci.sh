@@ -30,10 +30,6 @@ step "sign-off early on the placed database" \
 step "floorplan targets" make floorplan_check
 step "scan chains" make chain_check
 step "four-state reset simulation" make reset-x
-step "metal fix bist_end_irq: patches apply to a copy" make fix-src FIX=bist_end_irq
-step "metal fix bist_end_irq sign-off: lock, design, bench" \
-    signoff run signoff/gavdos_dfr_bist_end_irq.toml --only lock,design,bench --out build/signoff/ci_bist_end_irq \
-    -j "${NUM_CORES:-8}"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

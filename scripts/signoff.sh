@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# the whole sign-off of release 2.0 and of the metal-only fix bist_end_irq (release 2.1): the
-# signoff command, then the project's own measurements on each final database
+# the whole sign-off: the signoff command, then the project's own measurements on the final
+# database
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -55,9 +55,7 @@ level() {
         $tree/scripts/bist_sim/run.sh $PWD/build/measure/$label/bist_sim
 }
 
-level release_2_0 signoff/gavdos_dfr.toml $results/eco/6_final.odb .
-level release_2_1 signoff/gavdos_dfr_bist_end_irq.toml $results/bist_end_irq/6_final.odb \
-    build/fix/bist_end_irq/src bist_end_irq build/fix/bist_end_irq/spares.rpt
+level release_3_0 signoff/gavdos_dfr.toml $results/eco/6_final.odb .
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

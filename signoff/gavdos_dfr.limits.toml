@@ -61,9 +61,11 @@ both_edges = true
 against = "pin"
 modes = ["func"]
 
+# dmd_valid changes in the same window as the data after either edge and is captured at the rising edge
 [[timing.port]]
 name = "dmd_valid"
 input_ns = [0.0, 8.0]
+both_edges = true
 against = "pin"
 modes = ["func"]
 

@@ -1,9 +1,13 @@
 # capture: every group pulses at core edge 4n
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
-# the shift-state register leaves its shift state before the capture pulse, so
-# the scan enable is 0 at capture
-set_case_analysis 0 [get_pins u_core/u_clock_reset/u_scan_enable/u_cell/X]
+
+# scan enable tree
+# The scan enable is left free here, so that its tree is timed from the
+# scan-state register: into every SCE pin and group gate enable within one core
+# period for its rise, and at the launching edge as hold for its fall, which
+# meets group 3's last shift pulse.  The group clocks all pulse at edge 4n in
+# this mode, so each check is made against every group.  With the enable free,
+# the chains' shift paths are timed here as well, at capture's waveform.
 
 create_clock -name core_clk -period 9.765625 [get_ports core_clk]
 

@@ -34,11 +34,13 @@ set_load 10.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # demodulator bus, both dmd_clk edges at the pin
+# dmd_valid is sampled at the rising edge only, but it changes in the window of
+# the falling edge before it as well
 set dmd_inputs [get_ports {dmd_data[*] dmd_valid}]
 set_input_delay -clock dmd_clk -max 8.0 $dmd_inputs
 set_input_delay -clock dmd_clk -min 0.0 $dmd_inputs
-set_input_delay -clock dmd_clk -clock_fall -max 8.0 -add_delay [get_ports {dmd_data[*]}]
-set_input_delay -clock dmd_clk -clock_fall -min 0.0 -add_delay [get_ports {dmd_data[*]}]
+set_input_delay -clock dmd_clk -clock_fall -max 8.0 -add_delay $dmd_inputs
+set_input_delay -clock dmd_clk -clock_fall -min 0.0 -add_delay $dmd_inputs
 
 # MAC bus, against the forwarded clock
 set mac_outputs [get_ports {mac_data[*] mac_valid mac_sop}]
@@ -123,11 +125,20 @@ if {![info exists test_pins_held] || !$test_pins_held} {
 # rst_n is asynchronous at the board.  It clears both stages of a synchronizer
 # at once, and stage2 samples stage1, which is still low at an edge that a
 # release may straddle, so the synchronized reset leaves one edge later at
-# most.  The shift-phase and scan-state registers load their reset values as
-# data while test_mode is low.  The pin is therefore bounded to one core
-# period into these registers, with no recovery or removal check at an edge.
-# In the test modes it is a constant (shift.sdc, capture.sdc).
-set reset_stages [get_pins {u_core/u_clock_reset/u_reset_*/stage*/RESET_B
-  u_core/u_clock_reset/phase*/RESET_B u_core/u_clock_reset/scan_state*/RESET_B}]
+# most.  The pin is therefore bounded to one core period into the stages, with
+# no recovery or removal check at an edge.
+set reset_stages [get_pins {u_core/u_clock_reset/u_reset_*/stage*/RESET_B}]
 set_max_delay 9.0 -ignore_clock_latency -from [get_ports rst_n] -to $reset_stages
 set_false_path -hold -from [get_ports rst_n] -to $reset_stages
+
+# shift-phase and scan-state registers
+# In func they load their reset values as data while test_mode is low, so the
+# pin has the same bound there.  In the test modes the tester releases rst_n
+# on core_clk and counts its cycles from that release, so the flow times
+# recovery and removal at these registers, as shift.sdc and capture.sdc do.
+set test_sequencers [get_pins {u_core/u_clock_reset/phase*/RESET_B
+  u_core/u_clock_reset/scan_state*/RESET_B}]
+if {[info exists test_pins_held] && $test_pins_held} {
+  set_max_delay 9.0 -ignore_clock_latency -from [get_ports rst_n] -to $test_sequencers
+  set_false_path -hold -from [get_ports rst_n] -to $test_sequencers
+}

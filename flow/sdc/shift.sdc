@@ -1,6 +1,5 @@
 # shift: group g pulses at core edge 4n + g
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 # the shift-state register holds its shift state through every shift pulse, so
 # only the scan data paths are live
 set_case_analysis 1 [get_pins u_core/u_clock_reset/u_scan_enable/u_cell/X]

@@ -16,7 +16,7 @@ source /opt/signoff/sdc.tcl
 # tester pins on core_clk
 # In test modes the tester drives and strobes every pin on core_clk, scan data
 # on dmd_data[7:0] and mac_data[7:0] included.
-set tester_inputs [get_ports {dmd_clk dmd_valid dmd_data[*] spi_sclk spi_csn spi_mosi}]
+set tester_inputs [get_ports {dmd_clk dmd_valid dmd_data[*] spi_sclk spi_csn spi_mosi scan_en rst_n}]
 # at the pads these pins are timed against the core_clk pin edge
 set core_arrival [list -clock core_clk]
 set_input_delay {*}$core_arrival -max 4.0 $tester_inputs
@@ -24,13 +24,18 @@ set_input_delay {*}$core_arrival -min 0.0 $tester_inputs
 set_output_delay {*}$core_arrival -max 4.0 [all_outputs]
 set_output_delay {*}$core_arrival -min 0.0 [all_outputs]
 
-# rst_n
-# The scan protocol holds rst_n high from before the first shift to after the
-# last unload, and the shift simulation checks it at every core edge, so it is
-# a constant in the test modes.  Its pin budget stays as in func.
-set_case_analysis 1 [get_ports rst_n]
-set_input_delay {*}$core_arrival -max 1.0 [get_ports rst_n]
-set_input_delay {*}$core_arrival -min 0.0 [get_ports rst_n]
+# scan_en and rst_n
+# The scan-state register samples scan_en, and rst_n clears it and the shift
+# phase counter, on the ungated core_clk, at the edge that starts a tester
+# cycle.  Both pins therefore have the window above against that edge: hold and
+# removal at the edge itself, setup and recovery at the next one.
+# Every other load of rst_n is held at 1.  The protocol keeps rst_n high from
+# its release to after the last unload, and the shift simulation checks it at
+# every core edge.  The group gates stay closed until the scan-state register
+# enters shift, at least three core edges after the release, so no group clock
+# edge meets the release at the synchronizers or behind their test bypass.
+set_case_analysis 1 [get_pins {u_core/u_clock_reset/u_reset_*/stage*/RESET_B
+  u_core/u_clock_reset/u_reset_*/u_cell/X}]
 
 # strobes
 # In the test modes each group pulses once in four core periods, at edge

@@ -203,8 +203,8 @@ module bist_bench;
     rst_n = 1'b1;
     repeat (3) @(posedge spi_sclk);
     watching = 1'b1;
-    // ID of release 1.1
-    read_check(ADDR_ID, 16'hDF03, "ID");
+    // ID of release 2.1
+    read_check(ADDR_ID, 16'hDF05, "ID");
 
     // every channel held in reset
     spi_write(ADDR_CONTROL, 16'h001E);
