@@ -7,11 +7,13 @@ MAC FPGA on a 21-bit SDR bus, and is configured over an SPI slave. The design be
 pins is described in the Gavdos-DFR specification, which also holds the framing rules, the
 read walk and the BIST algorithm.
 
-This description is of release 2.1, whose ID register reads 0xDF04. Releases 1.1 to 2.1
+This description is of release 3.0, whose ID register reads 0xDF05. Releases 1.1 to 3.0
 differ from release 1.0 in how a frame cut by ALIGN or INPUT_RESET is counted. Release 2.0
 differs from release 1.1 at the ports and registers only in its ID, and release 2.1 differs
-from release 2.0 in its ID and in IRQ_STATUS[9], which an aborted BIST run also sets. Each
-row that differs names the releases it applies to, and section Releases lists the changes.
+from release 2.0 in its ID and in IRQ_STATUS[9], which an aborted BIST run also sets.
+Release 3.0 differs from release 2.1 in its ID, in when FRAME takes a lower K, and in
+``spi_miso`` after a read cut short by ``spi_csn``. Each row that differs names the releases
+it applies to, and section Releases lists the changes.
 
 
 Ports
@@ -40,7 +42,7 @@ Ports
      - in
      - 1
      - West
-     - DDR clock forwarded by the demodulator, 25.6 MHz
+     - DDR clock forwarded by the demodulator, 25.6 MHz at most
    * - ``dmd_valid``
      - in
      - 1
@@ -144,8 +146,9 @@ captured at the following edge, 19.53 ns later. ``dmd_valid`` has the same windo
 sampled at rising edges only. When ``dmd_valid`` is high at rising edge r, the phase
 captured at r and the phase captured at the falling edge after r form a symbol, which is
 written into the input FIFO at the next rising edge. The bus carries at most one symbol per
-``dmd_clk`` period, and any channel may use any share of it. The nominal load is 5.12
-Msym/s per channel.
+``dmd_clk`` period, and any channel may use any share of it. Frames are kept at up to 5.12
+Msym/s per channel, the nominal load. Above that rate a channel can overrun while other
+channels drain.
 
 The symbol sent to the MAC is {erasure, I, Q}. The strobe drives the frame phase, and the
 channel field selects the channel. Symbols are dropped in these cases:
@@ -167,8 +170,11 @@ channel field selects the channel. Symbols are dropped in these cases:
    * - Frame overrun or frame with an error
      - The frame is counted in FRAMES_OVERRUN[c] or FRAMES_DISCARDED[c]
    * - Frame cut by ALIGN or INPUT_RESET
-     - Releases 1.1 to 2.1: the frame is not counted. Release 1.0: counted in
+     - Releases 1.1 to 3.0: the frame is not counted. Release 1.0: counted in
        FRAMES_DISCARDED[c]
+
+At the rated clocks the input FIFO never fills. It can fill only while ``core_clk`` runs
+below 102.4 MHz.
 
 
 MAC output
@@ -270,6 +276,8 @@ synchronizer of the request. When rise 32 falls close to a core edge, the synchr
 miss that edge, and the write is then applied one edge later. Either way this is well inside
 the minimum ``spi_csn`` high time, and the next transaction sees the write. ``spi_csn`` high
 clears the bit counter at once, and a transaction cut short by ``spi_csn`` has no effect.
+In release 3.0 it also clears ``spi_miso`` at once. In earlier releases ``spi_miso`` keeps the
+last data bit of a cut read until the next SCLK rise.
 SCLK rises after the 32nd are ignored until ``spi_csn`` goes high.
 
 
@@ -291,9 +299,9 @@ Unlisted addresses read 0 and ignore writes, and writes to read-only registers a
    * - 0x00
      - ID
      - RO
-     - 0xDF04
-     - [15:0] 0xDF04 in release 2.1, 0xDF03 in release 2.0, 0xDF02 in release 1.1, 0xDF01
-       in release 1.0
+     - 0xDF05
+     - [15:0] 0xDF05 in release 3.0, 0xDF04 in release 2.1, 0xDF03 in release 2.0,
+       0xDF02 in release 1.1, 0xDF01 in release 1.0
    * - 0x01
      - CONTROL
      - RW
@@ -302,8 +310,9 @@ Unlisted addresses read 0 and ignore writes, and writes to read-only registers a
    * - 0x02
      - FRAME
      - RW
-     - 0x001F
-     - [4:0] FRAME_INTERVALS = K - 1, for all channels
+     - 0x0000
+     - [4:0] FRAME_INTERVALS = K - 1, for all channels. A lower K only while all channels
+       are in reset (release 3.0)
    * - 0x03
      - ALIGN
      - WO, reads 0
@@ -325,7 +334,7 @@ Unlisted addresses read 0 and ignore writes, and writes to read-only registers a
      - RW1C
      - 0x0000
      - [0] input drop, [4:1] frame discarded on channel c, [8:5] frame overrun on channel
-       c, [9] BIST run ended (release 2.1) or completed (releases 1.0 to 2.0)
+       c, [9] BIST run ended (releases 2.1 and 3.0) or completed (releases 1.0 to 2.0)
    * - 0x0A
      - IRQ_ENABLE
      - RW
@@ -346,7 +355,8 @@ Unlisted addresses read 0 and ignore writes, and writes to read-only registers a
      - RO, write clears
      - 0x0000
      - [15:0] frames with a framing error or a long last interval. Release 1.0 also
-       counts frames cut by INPUT_RESET or ALIGN
+       counts frames cut by INPUT_RESET or ALIGN. A frame counted in FRAMES_OVERRUN is not
+       counted here
    * - 0x18 + c
      - FRAMES_OVERRUN[c]
      - RO, write clears
@@ -366,7 +376,7 @@ Unlisted addresses read 0 and ignore writes, and writes to read-only registers a
      - BIST_LAST_ADDR
      - RW
      - 0x03FF
-     - [9:0] last row tested
+     - [9:0] last row tested, taken at an accepted start
    * - 0x22
      - BIST_STATUS
      - RO
@@ -379,7 +389,7 @@ Unlisted addresses read 0 and ignore writes, and writes to read-only registers a
      - [15:0] MISR bits [16k + 15 : 16k] of channel c
 
 The reset value of CHANNEL_CONFIG gives C = 2, R = 32 and T = 0, and that of FRAME gives
-K = 32. C ranges from 1 to 32 and K and R from 1 to 32. An R above K acts as R = K.
+K = 1 in release 3.0 and K = 32 in earlier releases. C ranges from 1 to 32 and K and R from 1 to 32. An R above K acts as R = K.
 
 The counters are 16 bits and saturate at 0xFFFF. A write of any value clears a counter. A
 counter that increments in the cycle of its clearing write reads 1 afterwards. Counters
@@ -389,6 +399,14 @@ STATUS shows a reset only once it is effective. A CONTROL reset bit must stay se
 STATUS shows that reset, and the reset lasts until the bit is cleared. A configuration
 write applies to the next frame that the channel starts, and a FRAME write to the next frame
 of each channel. The registers read back the new value at once.
+
+In release 3.0, FRAME takes a K equal to or higher than its current one at any time, and a
+lower K only while STATUS[4:1] shows all four channels in reset. A lower K written at any other time is
+ignored, and FRAME reads back its old value. To lower K, set CHANNEL_RESET[3:0], wait until
+STATUS[4:1] shows all four channels in reset, write FRAME, and clear CHANNEL_RESET. Longer
+frames still waiting would otherwise hold both regions of a channel while the shorter ones
+arrive (Gavdos-DFR specification, section Drain rate). Earlier releases take any K at any
+time.
 
 
 Interrupt
@@ -421,7 +439,7 @@ output delay of 1 ns against ``core_clk`` in the constraints states exactly this
    * - 5 + c
      - FRAMES_OVERRUN[c] incremented
    * - 9
-     - Release 2.1: a BIST run ended, with BIST_STATUS.done set if it completed or
+     - Releases 2.1 and 3.0: a BIST run ended, with BIST_STATUS.done set if it completed or
        BIST_STATUS.aborted set if it was aborted. The event is the cycle after busy falls.
        The bit is therefore set one core edge after busy falls, and ``irq`` rises one edge
        later. The bit is set once per run, and a refused start or an abort while idle sets
@@ -484,8 +502,9 @@ rising edge of the domain clock, and the ports accept transfers from then on.
    * - Port
      - Ready after ``rst_n`` rises, or after its CONTROL bit is cleared
    * - DDR input
-     - Second ``dmd_clk`` rising edge. Symbols before it are ignored and not counted. Each
-       channel is unaligned and waits for a strobe.
+     - The first symbol taken is the one whose rising phase is captured at the third
+       ``dmd_clk`` rising edge. Earlier symbols are ignored and not counted. Each channel is
+       unaligned and waits for a strobe.
    * - Channel c
      - The first symbol routed after the CHANNEL_RESET bit is cleared. The channel is
        unaligned and its sequence count is 0.
@@ -532,6 +551,9 @@ Requests that meet
        The new value applies from the next frame start of the channel. When the write lands
        in the cycle of a frame start, the order is free, and the frame may take either
        value.
+   * - FRAME write of a lower K while a channel is out of reset
+     - Ignored in release 3.0, and FRAME keeps its value. Earlier releases take it, and at
+       the nominal input the channels can then overrun until the longer frames have drained.
    * - CHANNEL_RESET during a mini-slot
      - The mini-slot in progress is sent whole. The channel's symbols are dropped from the
        write of the bit. Frames held by the channel are lost and not counted, and other
@@ -542,12 +564,15 @@ Requests that meet
        the next mini-slot.
    * - INPUT_RESET during a mini-slot
      - The drain goes on and READY frames are sent. Frames being filled are discarded.
-       Releases 1.1 to 2.1 do not count them, release 1.0 counts them in FRAMES_DISCARDED.
-   * - INPUT_RESET while a completed frame waits for its confirming strobe
+       Releases 1.1 to 3.0 do not count them, release 1.0 counts them in FRAMES_DISCARDED.
+   * - INPUT_RESET or ALIGN while a completed frame waits for its confirming strobe
      - The frame is not cut. It is confirmed by the next strobe, or by 512 idle core cycles
-       during a long INPUT_RESET. A first symbol without a strobe after the reset makes its
-       last interval long, and the frame is discarded and counted in FRAMES_DISCARDED, in
-       every release.
+       during a long INPUT_RESET. A first symbol without a strobe after the reset or ALIGN
+       makes its last interval long, and the frame is discarded and counted in
+       FRAMES_DISCARDED, in every release.
+   * - Short or long last interval while the channel's other region holds a READY frame
+     - The damaged frame's region is still taken when the next frame starts, so that frame
+       is counted in FRAMES_OVERRUN.
    * - ``rst_n`` during a mini-slot
      - All outputs stop at once, and the mini-slot is cut.
    * - SPI access during ``rst_n``
@@ -564,7 +589,7 @@ Requests that meet
      - Refused, BIST_STATUS.refused is set, and the run in progress (if any) goes on. No
        interrupt is set for the refused start.
    * - BIST start and abort written together
-     - A run in progress ends aborted and the start is refused. In release 2.1 the end
+     - A run in progress ends aborted and the start is refused. In releases 2.1 and 3.0 the end
        sets IRQ_STATUS[9] once. An idle controller starts a run, and the abort has no
        effect.
    * - BIST abort in the drain cycles of a run, including the cycle in which it completes
@@ -578,7 +603,7 @@ Requests that meet
      - The bit stays set. This holds for the end of a BIST run as for every other event.
    * - ALIGN during a frame
      - The channel becomes unaligned at once. The frame being filled is discarded, and
-       symbols are discarded until the next strobe. Releases 1.1 to 2.1 do not count the
+       symbols are discarded until the next strobe. Releases 1.1 to 3.0 do not count the
        frame, release 1.0 counts it in FRAMES_DISCARDED. READY frames are still sent. A strobe
        that reaches the channel in the cycle in which the ALIGN write takes effect is taken
        as the new interval 0.
@@ -628,3 +653,9 @@ Releases
        per run. In earlier releases only a completed run sets it, and a host that aborts a
        run and waits for the interrupt is never woken. The ports, the other registers and
        the timing are as in release 2.0.
+   * - 3.0
+     - 0xDF05
+     - A new mask set with release 2.1's function in the RTL. FRAME takes a lower K only
+       while all four channels are in reset, so that no frame is lost at the nominal input
+       after K falls, and its reset value gives K = 1. ``spi_csn`` high clears ``spi_miso``
+       at once. The other ports, registers and timing are as in release 2.1.

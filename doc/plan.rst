@@ -301,6 +301,14 @@ any mix of C over the channels because K is one value for all of them (FRAME reg
 a K per channel, a channel with short frames would wait a whole round of long mini-slots for
 each of its mini-slots and overrun (Gavdos-DFR design review, SR-1).
 
+The bound also needs every frame that arrives to be at least as long as the frames still
+waiting. After K falls from 32 to 1 in traffic, the four READY frames of K = 32 drain for
+about 33,800 core cycles while each channel completes a frame every 2,560, so the second to
+the fourteenth new frame of each channel find both regions taken. Any new K below about
+0.4 (K + 1) of the old one overruns in the same way. FRAME therefore takes a lower K only
+while every channel is in reset, when no frame is held, and an equal or higher K at any
+time. Frames in flight then never have a larger K than a frame that starts after them.
+
 
 Frame decisions
 ===============
@@ -361,7 +369,7 @@ Frame life
 2. A frame that finds no free region is an overrun. It is counted in FRAMES_OVERRUN, and
    its symbols are not written until the next frame start.
 3. A frame with a framing error is discarded whole. Its writes stop and FRAMES_DISCARDED
-   counts it once. Its region is released after the channel's write buffers are empty,
+   counts it once, when the symbol that shows the error arrives. Its region is released after the channel's write buffers are empty,
    either at once or when the frame's nominal end is reached. A frame cut by ALIGN or
    INPUT_RESET is discarded and released the same way. Release 1.1 does not count it, so
    that a realignment raises no line alarm, unless the symbol in the cycle of the cut is a
@@ -497,10 +505,6 @@ timed against ``mac_clk``.
      - ``core_clk``
      - ``dmd_clk``
      - Asynchronous assert, synchronous release through ``u_reset_dmd``
-   * - OUTPUT_RESET
-     - ``core_clk``
-     - ``mac_div``
-     - Asynchronous assert, synchronous release through ``u_reset_mac``
    * - ``rst_n``
      - Pad
      - All domains
@@ -519,8 +523,8 @@ timed against ``mac_clk``.
    * - Output FIFO head
      - ``core_clk``
      - ``mac_div``
-     - Synchronous. ``mac_tick`` marks the core edges that are also ``mac_div`` rising
-       edges, and the FIFO pops on them.
+     - Synchronous. The FIFO head moves on the core edges at which ``mac_div`` falls and
+       is steady over the next ``mac_div`` rise, at which the formatter samples it.
 
 The first stages of the synchronizers are named ``stage1`` so that the scan and
 crossing checks can find them.
@@ -561,7 +565,12 @@ group therefore has at least
 39 ns from its last shift to capture and from capture to its next shift, which is the
 period at which capture is timed. The flow's constraints leave ``test_mode`` and
 ``scan_en`` free so that the scan-enable tree is timed as a one-period ``core_clk`` path
-and shift paths get hold repair. The sign-off modes fix them by case analysis.
+and shift paths get hold repair. The sign-off modes fix ``test_mode`` by case analysis.
+``shift`` and ``capture`` time ``scan_en`` and the release of ``rst_n`` at the scan-state
+register and the phase counter in the tester's input window, and ``capture`` leaves the
+scan enable free, so that its tree is timed from the scan-state register on the final
+database: the rise over one core period and the fall as hold at the launching edge
+(Gavdos-DFR scan specification, section Protocol).
 
 In test modes the ``dmd_clk``, inverted ``dmd_clk``, ``spi_sclk`` and ``mac_div`` trees take
 the clock of group 0, 0, 0 and 3 through the kit muxes ``u_mux_dmd``, ``u_mux_dmd_fall``,

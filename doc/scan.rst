@@ -140,8 +140,10 @@ Test pins
 ``rst_n`` acts on the scan flops directly in test mode, through the bypass mux of each reset
 synchronizer, and it also resets the phase counter that sets the tester cycle. A pulse during
 the protocol would therefore clear the chains and shift the cycle boundary. The shift and
-capture constraints set ``rst_n`` to a constant 1, so its release is not timed against the
-group clocks in these modes.
+capture constraints time its release into the phase counter and the scan-state register
+(see Protocol) and hold its other loads at 1. The group gates stay closed from the release
+until the scan-state register enters shift, at least three core edges later, so no group
+clock edge meets the release behind the bypass muxes.
 
 In test modes the bank wrappers force three SRAM pins low, so that random shift data neither
 writes the macros nor draws their access current.
@@ -187,11 +189,15 @@ cycle are numbered 1 to 4, and edge 4 also starts the next cycle.
      - None
 
 Each input changes once a tester cycle, 0 to 4 ns after the ``core_clk`` edge that starts the
-cycle at the pin (2 ns in the shift simulation). A group clock reaches its flops 2.1 to 2.5 ns
-after the ``core_clk`` pin edge at the slow corner (run 18, ``make clock-tree``), later than
+cycle at the pin (2 ns in the shift simulation). A group clock reaches its flops about 2.1 to
+2.5 ns after the ``core_clk`` pin edge at the slow corner (``make clock-tree``), later than
 an input that changes right after that edge. The scan inputs and the functional inputs that
 capture samples therefore carry hold delay in front of their first flops, which the repair
-rounds insert against the shift and capture constraints.
+rounds insert against the shift and capture constraints. The same holds for ``scan_en`` at
+the scan-state register and for the release of ``rst_n`` at that register and the phase
+counter. Both registers are on the ungated ``core_clk`` and change at the edge that starts a
+cycle, so the shift and capture constraints give both pins this window, with hold and
+removal at that edge and setup and recovery at the next.
 
 A value that a group launches holds until the next pulse of that group, four core periods
 later. The tester strobes ``mac_data[c]`` in the last 4 ns before the pulse of group c / 2
@@ -240,6 +246,14 @@ chain of length L, and for a chain shorter than N the last N - L strobes show bi
 load. Each group has at least a whole tester cycle (39 ns) between its last shift and the
 capture and between the capture and its first shift. A pattern of run 18 takes 734 tester
 cycles, or 28.7 us.
+
+The scan-enable buffer rises after the edge 4 at which the scan-state register enters shift,
+and ``SCE`` and the enable of group 0's gate must follow within one core period, before group
+0's first shift at the next edge. It falls after the edge 4 at which the register leaves
+shift, which is also group 3's last shift pulse, and must not reach group 3's ``SCE`` pins
+before that pulse has passed. The capture constraints leave the enable free and time both
+edges as paths from the scan-state register, setup over one core period and hold at the
+launching edge, against every group clock, since all groups pulse at the same edge there.
 
 At the capture pulse a flop on the scan-enable buffer loads its ``D``. The 768 SRAM capture
 registers shift once more instead, so every scan flop captures a known value and the unload is

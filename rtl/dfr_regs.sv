@@ -149,7 +149,7 @@ module dfr_regs (
     // frame length
     // A lower K is taken only while every channel is in reset.  Frames of the new K would
     // otherwise arrive faster than the longer frames still waiting could drain, and find no
-    // free region.
+    // free region.  K resets to 1, so the write that sets K after rst_n is always taken.
     assign frame_accept = cmd_wdata[4:0] >= frame_intervals_m1 || &channel_in_reset;
 
     // configuration
@@ -158,7 +158,7 @@ module dfr_regs (
             input_reset_req <= 1'b0;
             channel_reset_req <= '0;
             output_reset_req <= 1'b0;
-            frame_intervals_m1 <= 5'd31;
+            frame_intervals_m1 <= 5'd0;
             codes_m1 <= {4{5'd1}};
             subframe_m1 <= {4{5'd31}};
             trellis <= '0;

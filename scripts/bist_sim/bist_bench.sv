@@ -203,7 +203,7 @@ module bist_bench;
     rst_n = 1'b1;
     repeat (3) @(posedge spi_sclk);
     watching = 1'b1;
-    // ID of release 2.1
+    // ID of release 3.0
     read_check(ADDR_ID, 16'hDF05, "ID");
 
     // every channel held in reset

@@ -146,7 +146,7 @@ module reset_x_tb;
         // one-interval frames
         spi_transfer(1'b0, 7'h02, 16'h0000, read_data);
 
-        // ID of release 2.1
+        // ID of release 3.0
         spi_transfer(1'b1, 7'h00, 16'h0000, read_data);
         if (read_data !== 16'hDF05) begin
             $display("RESET-X FAIL: ID read %h, not DF05", read_data);
