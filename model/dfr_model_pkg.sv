@@ -104,6 +104,11 @@ package dfr_model_pkg;
     return CODES / codes;
   endfunction
 
+  // frame length rule
+  function automatic bit frame_write_taken(logic [4:0] current, logic [4:0] written, bit all_channels_in_reset);
+    return written >= current || all_channels_in_reset;
+  endfunction
+
   class dfr_frame_store;
     logic [63:0] bank [BANKS][ROWS];
 

@@ -34,8 +34,9 @@ module gavdos_dfr_tb;
 
   localparam logic [15:0] CONFIG_RESET = 16'h03E1;
 
-  // ID of release 2.1, in which an aborted BIST run also sets IRQ_STATUS[9]
+  // ID of release 3.0, whose FRAME resets to K 1
   localparam logic [15:0] ID_VALUE = 16'hDF05;
+  localparam logic [15:0] FRAME_RESET = 16'h0000;
 
   // core edges after rise 32 at which a write reaches its register and a BIST_CONTROL write
   // reaches the controller
@@ -104,7 +105,7 @@ module gavdos_dfr_tb;
   realtime core_rise_time = 0.0;
 
   logic [15:0] reg_control = 16'h0000;
-  logic [15:0] reg_frame = 16'h001F;
+  logic [15:0] reg_frame = FRAME_RESET;
   logic [15:0] reg_config [CHANNELS];
   logic [15:0] reg_irq_enable = 16'h0000;
   int counter_base [128];
@@ -114,6 +115,7 @@ module gavdos_dfr_tb;
 
   bit input_reset_requested = 1'b0;
   bit channel_reset_requested [CHANNELS];
+  bit channel_resets_shown = 1'b0;
   realtime channel_reset_time [CHANNELS];
   bit output_hold = 1'b0;
   realtime output_hold_time = 0.0;
@@ -261,10 +263,11 @@ module gavdos_dfr_tb;
     for (int a = 0; a < 128; a++)
       counter_base[a] = 0;
     reg_control = 16'h0000;
-    reg_frame = 16'h001F;
+    reg_frame = FRAME_RESET;
     reg_irq_enable = 16'h0000;
     bist_end_flag = 1'b0;
     input_reset_requested = 1'b0;
+    channel_resets_shown = 1'b0;
     output_hold = 1'b0;
   endfunction
 
@@ -447,6 +450,8 @@ module gavdos_dfr_tb;
       end
       spi_csn = 1'b1;
       spi_mosi = 1'b0;
+      if (spi_request_read && spi_request_address == ADDR_STATUS && spi_request_cut == 32)
+        status_read(spi_result);
       repeat (3) @(posedge spi_sclk);
       spi_completed++;
     end
@@ -507,6 +512,7 @@ module gavdos_dfr_tb;
           end
           if (!data[c + 1] && previous[c + 1]) begin
             channel_reset_requested[c] = 1'b0;
+            channel_resets_shown = 1'b0;
             model[c].channel_reset(slot_open && !slot_junk && slot_expected.channel == c);
           end
         end
@@ -520,7 +526,10 @@ module gavdos_dfr_tb;
           hold_changed_time = $realtime;
       end
       ADDR_FRAME:
-        reg_frame = {11'h000, data[4:0]};
+        if (frame_write_taken(reg_frame[4:0], data[4:0], channel_resets_shown))
+          reg_frame = {11'h000, data[4:0]};
+        else if (all_channel_resets_requested() && !channel_reset_held_by_slot())
+          error($sformatf("FRAME 0x%04h written with every channel reset requested but not yet shown in STATUS", data));
       ADDR_ALIGN: begin
         for (int c = 0; c < CHANNELS; c++)
           if (data[c] && !align_given[c])
@@ -547,6 +556,28 @@ module gavdos_dfr_tb;
         if (address == ADDR_INPUT_DROPS || (address >= ADDR_FRAMES_SENT && address < ADDR_SYMBOLS_DISCARDED + 7'd4))
           counter_base[address] = model_count(address);
     endcase
+  endfunction
+
+  function automatic bit all_channel_resets_requested();
+    for (int c = 0; c < CHANNELS; c++)
+      if (!channel_reset_requested[c])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // a channel enters reset only once its current mini-slot has issued, and a mini-slot with
+  // this many words still to come on the bus has not issued yet
+  localparam int SLOT_WORDS_IN_FLIGHT = 64;
+
+  function automatic bit channel_reset_held_by_slot();
+    return slot_open && !slot_junk && channel_reset_requested[slot_expected.channel] &&
+           slot_expected.words.size() - slot_index > SLOT_WORDS_IN_FLIGHT;
+  endfunction
+
+  // every channel reset shown in STATUS holds until one of them is cleared
+  function automatic void status_read(logic [15:0] data);
+    if (data[4:1] === 4'hF && all_channel_resets_requested())
+      channel_resets_shown = 1'b1;
   endfunction
 
   function automatic int model_count(logic [6:0] address);
@@ -756,8 +787,32 @@ module gavdos_dfr_tb;
     return target;
   endfunction
 
+  // a lower K is written with every channel in reset, which loses the frames the channels hold.
+  // a raise stays a single transfer, because several runs plan their traffic on that timing
   task automatic set_frame(input int intervals);
+    logic [15:0] control;
+    control = reg_control;
+    if (intervals - 1 >= int'(reg_frame[4:0])) begin
+      spi_write(ADDR_FRAME, 16'(intervals - 1), 4'h0, 4'hF);
+      frame_planned(intervals, "after its write");
+      return;
+    end
+    spi_write(ADDR_CONTROL, control | 16'h001E, 4'hF);
+    wait_status(16'h001E, 16'h001E, 60_000.0, "every channel in reset");
     spi_write(ADDR_FRAME, 16'(intervals - 1), 4'h0, 4'hF);
+    frame_check(intervals, "after its write in channel reset");
+    spi_write(ADDR_CONTROL, control, 4'h0, 4'hF);
+  endtask
+
+  function automatic void frame_planned(int intervals, string when);
+    if (int'(reg_frame[4:0]) + 1 != intervals)
+      error($sformatf("the test meant FRAME to hold K %0d %s, the model holds K %0d", intervals, when,
+                      int'(reg_frame[4:0]) + 1));
+  endfunction
+
+  task automatic frame_check(input int intervals, input string when);
+    frame_planned(intervals, when);
+    read_check(ADDR_FRAME, reg_frame, $sformatf("FRAME %s", when));
   endtask
 
   task automatic set_channel(input int ch, input int codes, input int subframe, input bit trellis);
@@ -1304,6 +1359,101 @@ module gavdos_dfr_tb;
     read_check(ADDR_IRQ_STATUS, expected_irq_status(), "IRQ_STATUS");
   endtask
 
+  // K lowered in traffic, lowered in channel reset and raised in traffic, at the nominal load
+  task automatic run_frame_length();
+    logic [15:0] data;
+    int target;
+    int start;
+    int started [CHANNELS];
+    boot();
+    set_frame(32);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      set_channel(ch, 1, 1, 1'b0);
+    spi_write(ADDR_IRQ_ENABLE, 16'h01E0);
+    irq_quiet = 1'b1;
+    pattern = '{0, 1, 2, 3, -1};
+    source.stream_intervals = 32;
+    start = sent_count[3];
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      model[ch].phase_check = 1'b1;
+      source.stream_interval[ch] = 0;
+      source.push_stream(ch, 4 * 32);
+    end
+    input_enabled = 1'b1;
+
+    // K 1 in the middle of the third frame, without channel reset
+    // rise 32 comes about 16 symbols of a channel after the transfer starts
+    wait_sent(3, start + 2 * 32 * CODES + 16 * CODES + CODES / 2 - 16);
+    spi_write(ADDR_FRAME, 16'h0000);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (model[ch].frames_started != 3 || model[ch].interval != 16)
+        error($sformatf("channel %0d: the test meant K 1 to be written in interval 16 of frame 3, not interval %0d of frame %0d",
+                        ch, model[ch].interval, model[ch].frames_started));
+    frame_check(32, "after K 1 was written in traffic");
+
+    // overrun counters polled while the third frames drain
+    target = start + 4 * 32 * CODES;
+    while (sent_count[3] < target) begin
+      wait_sent(3, sent_count[3] + 4 * CODES < target ? sent_count[3] + 4 * CODES : target);
+      for (int c = 0; c < CHANNELS; c++)
+        read_check(ADDR_FRAMES_OVERRUN + 7'(c), expected_counter(ADDR_FRAMES_OVERRUN + 7'(c)),
+                   $sformatf("FRAMES_OVERRUN[%0d] after K 1 was written in traffic", c));
+    end
+    wait_drained(1_000_000.0, "frame_length with K 32 kept");
+    for (int ch = 0; ch < CHANNELS; ch++)
+      expect_model(ch, 4, 0, 0, 0);
+    check_counters();
+    check_interrupts("after K 1 was written in traffic");
+
+    // K 1 under channel reset, first while channel 0 drains a mini-slot of 1025 words
+    // its reset is not effective until the mini-slot has issued, so FRAME keeps K 32
+    set_channel(0, 32, 32, 1'b0);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      source.push_stream(ch, 32 + 2);
+    wait_tag(0, 0, 1_000_000.0);
+    spi_write(ADDR_CONTROL, 16'h001E, 4'hF);
+    spi_write(ADDR_FRAME, 16'h0000);
+    spi_read(ADDR_STATUS, data);
+    if (data[4:1] !== 4'b1110)
+      error($sformatf("STATUS 0x%04h with channel 0 in its reset still draining a mini-slot", data));
+    frame_check(32, "after K 1 was written before channel 0 entered reset");
+    wait_status(16'h001E, 16'h001E, 60_000.0, "every channel in reset");
+    spi_write(ADDR_FRAME, 16'h0000);
+    frame_check(1, "after K 1 was written with every channel in reset");
+    set_channel(0, 1, 1, 1'b0);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      source.queue[ch].delete();
+    spi_write(ADDR_CONTROL, 16'h0000, 4'h0, 4'hF);
+    check_resets_clear("right after K 1 was set");
+
+    // frames of K 1 at the nominal load, then K 8 from the middle of the 24th
+    start = sent_count[3];
+    for (int ch = 0; ch < CHANNELS; ch++)
+      started[ch] = model[ch].frames_started;
+    source.stream_intervals = 1;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      source.stream_interval[ch] = 0;
+      source.push_stream(ch, 24);
+    end
+    source.stream_intervals = 8;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      source.stream_interval[ch] = 0;
+      source.push_stream(ch, 2 * 8);
+    end
+    wait_sent(3, start + 23 * CODES + CODES / 2 - 16);
+    set_frame(8);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (model[ch].frames_started - started[ch] != 24 || model[ch].frame_config.intervals != 1)
+        error($sformatf("channel %0d: the test meant K 8 to be written in frame 24 of K 1, not frame %0d of K %0d",
+                        ch, model[ch].frames_started - started[ch], model[ch].frame_config.intervals));
+    wait_drained(1_000_000.0, "frame_length with K 1 and K 8");
+    for (int ch = 0; ch < CHANNELS; ch++)
+      expect_model(ch, 4 + 24 + 2, 0, 0, model[ch].symbols_discarded);
+    check_counters();
+    check_interrupts("after K 1 and K 8");
+    irq_quiet = 1'b0;
+  endtask
+
   task automatic run_reset_chip();
     boot();
     spi_write(ADDR_IRQ_ENABLE, 16'h03FF);
@@ -1595,7 +1745,7 @@ module gavdos_dfr_tb;
     // reset values
     read_check(ADDR_ID, ID_VALUE, "ID");
     read_check(ADDR_CONTROL, 16'h0000, "CONTROL");
-    read_check(ADDR_FRAME, 16'h001F, "FRAME");
+    read_check(ADDR_FRAME, FRAME_RESET, "FRAME");
     read_check(ADDR_ALIGN, 16'h0000, "ALIGN");
     for (int c = 0; c < CHANNELS; c++)
       read_check(ADDR_CONFIG + 7'(c), CONFIG_RESET, $sformatf("CHANNEL_CONFIG[%0d]", c));
@@ -1615,10 +1765,35 @@ module gavdos_dfr_tb;
       spi_write(ADDR_CONFIG + 7'(c), 16'h0555 << c);
       read_check(ADDR_CONFIG + 7'(c), (16'h0555 << c) & 16'h07FF, $sformatf("CHANNEL_CONFIG[%0d]", c));
     end
+
+    // FRAME takes a lower K only with all four channel resets shown in STATUS
     spi_write(ADDR_FRAME, 16'hFFEA);
-    read_check(ADDR_FRAME, 16'h000A, "FRAME");
-    spi_write(ADDR_FRAME, 16'h0015);
-    read_check(ADDR_FRAME, 16'h0015, "FRAME");
+    frame_check(11, "after a higher K");
+    spi_write(ADDR_FRAME, 16'hFFF5);
+    frame_check(22, "after a second higher K");
+    spi_write(ADDR_FRAME, 16'h000A);
+    frame_check(22, "after a lower K with no channel in reset");
+    for (int c = 0; c < CHANNELS; c++) begin
+      spi_write(ADDR_CONTROL, 16'h001E & ~16'(2 << c));
+      wait_status(16'h001E, 16'h001E & ~16'(2 << c), 20_000.0, $sformatf("every channel but %0d in reset", c));
+      spi_write(ADDR_FRAME, 16'h000A);
+      frame_check(22, $sformatf("after a lower K with channel %0d out of reset", c));
+    end
+    spi_write(ADDR_CONTROL, 16'h001E);
+    wait_status(16'h001E, 16'h001E, 20_000.0, "every channel in reset");
+    spi_write(ADDR_FRAME, 16'hFFEA);
+    frame_check(11, "after a lower K in channel reset");
+    spi_write(ADDR_FRAME, 16'h0004);
+    frame_check(5, "after a second lower K in channel reset");
+    spi_write(ADDR_CONTROL, 16'h0000);
+    spi_write(ADDR_FRAME, 16'h0003);
+    frame_check(5, "after K lowered by one with no channel in reset");
+    spi_write(ADDR_FRAME, 16'h0004);
+    frame_check(5, "after an equal K");
+    spi_write(ADDR_FRAME, 16'h0005);
+    frame_check(6, "after K raised by one");
+    spi_write(ADDR_FRAME, 16'hFFF5);
+    frame_check(22, "after a higher K with no channel in reset");
     spi_write(ADDR_IRQ_ENABLE, 16'hFD55);
     read_check(ADDR_IRQ_ENABLE, 16'h0155, "IRQ_ENABLE");
     spi_write(ADDR_IRQ_ENABLE, 16'h02AA);
@@ -1655,13 +1830,23 @@ module gavdos_dfr_tb;
     read_check(ADDR_IRQ_ENABLE, 16'h02AA, "IRQ_ENABLE after unlisted writes");
     read_check(ADDR_STATUS, 16'h0000, "STATUS after unlisted writes");
 
-    // transfers cut short by CSN
-    spi_transfer(1'b0, ADDR_FRAME, 16'h0007, 20, 4'h0, 4'h0, 0.0, data);
-    spi_transfer(1'b0, ADDR_FRAME, 16'h0007, 31, 4'h0, 4'h0, 0.0, data);
+    // transfers cut short by CSN, writing a K that FRAME would take
+    spi_transfer(1'b0, ADDR_FRAME, 16'h001A, 20, 4'h0, 4'h0, 0.0, data);
+    spi_transfer(1'b0, ADDR_FRAME, 16'h001A, 31, 4'h0, 4'h0, 0.0, data);
     spi_transfer(1'b1, ADDR_FRAME, 16'h0000, 12, 4'h0, 4'h0, 0.0, data);
     read_check(ADDR_FRAME, 16'h0015, "FRAME after cut transfers");
     spi_transfer(1'b0, ADDR_CONTROL, 16'h0001, 4, 4'h0, 4'h0, 0.0, data);
     read_check(ADDR_CONTROL, 16'h0000, "CONTROL after a cut transfer");
+
+    // reads cut by spi_csn at both ends of its window after rise 17, with SCLK stopped while
+    // spi_csn is high and running on
+    cut_read(0.0, 1'b1, 16'h0123);
+    cut_read(45.0, 1'b1, 16'h0321);
+    cut_read(0.0, 1'b0, 16'h0231);
+    cut_read(45.0, 1'b0, 16'h0132);
+
+    // rises after the 32nd
+    long_write(16'h0099, 16'h0155);
 
     // counters and interrupts from one-interval frames
     set_frame(1);
@@ -1742,6 +1927,99 @@ module gavdos_dfr_tb;
     read_check(ADDR_SYMBOLS_DISCARDED, 16'hFFFF, "SYMBOLS_DISCARDED[0] after 65540 symbols");
     spi_write(ADDR_SYMBOLS_DISCARDED, 16'h0000);
     check_counters();
+  endtask
+
+  // read of ID cut after rise 17, then a whole write of BIST_LAST_ADDR.
+  // the pins are driven here rather than by the host process, so that spi_csn can rise inside
+  // its window and SCLK can stop while it is high. spi_csn falls again 45 ns after the time of
+  // rise 19, which keeps it high 200 ns at least and low 55 ns before rise 1
+  task automatic cut_read(input realtime cut_delay, input bit stop_sclk, input logic [15:0] data);
+    logic [31:0] command;
+    realtime csn_rise;
+    string when;
+    bit miso_high;
+    when = $sformatf("spi_csn rose %0.0f ns after rise 17 of a read, SCLK %s", cut_delay,
+                     stop_sclk ? "stopped" : "running");
+    command = {1'b1, ADDR_ID, 8'h00, 16'h0000};
+
+    // read up to rise 17
+    @(posedge spi_sclk);
+    #(30.0);
+    spi_csn = 1'b0;
+    for (int i = 1; i <= 17; i++) begin
+      spi_mosi = command[32 - i];
+      #(SPI_PERIOD - 35.0);
+      if (i == 17 && spi_miso !== 1'b1)
+        error($sformatf("bit 15 of ID is %b on spi_miso before rise 17", spi_miso));
+      @(posedge spi_sclk);
+      if (i < 17)
+        #(30.0);
+    end
+
+    // cut
+    spi_clock_stopped = stop_sclk;
+    #(cut_delay);
+    spi_csn = 1'b1;
+    spi_mosi = 1'b0;
+    csn_rise = $realtime;
+    miso_high = 1'b0;
+    while ($realtime < csn_rise + 245.0 - cut_delay - 1.0) begin
+      #(1.0);
+      if (spi_miso !== 1'b0 && !miso_high) begin
+        error($sformatf("spi_miso %b %0.0f ns after %s", spi_miso, $realtime - csn_rise, when));
+        miso_high = 1'b1;
+      end
+    end
+    wait_until(csn_rise + 245.0 - cut_delay);
+
+    // whole write
+    command = {1'b0, ADDR_BIST_LAST, 8'h00, data};
+    spi_clock_stopped = 1'b0;
+    spi_csn = 1'b0;
+    spi_mosi = command[31];
+    #(SPI_PERIOD - 46.0);
+    for (int i = 1; i <= 32; i++) begin
+      if (spi_miso !== 1'b0)
+        error($sformatf("spi_miso %b at rise %0d of a write after %s", spi_miso, i, when));
+      @(posedge spi_sclk);
+      if (i == 32)
+        write_applied(ADDR_BIST_LAST, data);
+      #(30.0);
+      if (i < 32) begin
+        spi_mosi = command[31 - i];
+        #(SPI_PERIOD - 31.0);
+      end
+    end
+    spi_csn = 1'b1;
+    spi_mosi = 1'b0;
+    repeat (3) @(posedge spi_sclk);
+    read_check(ADDR_BIST_LAST, data, $sformatf("BIST_LAST_ADDR written after %s", when));
+    read_check(ADDR_ID, ID_VALUE, $sformatf("ID after %s", when));
+  endtask
+
+  // write of BIST_LAST_ADDR with 64 more SCLK rises before spi_csn rises, each 32 of them
+  // carrying a write of IRQ_ENABLE, which a counter that ran on past 32 would take
+  task automatic long_write(input logic [15:0] data, input logic [15:0] other);
+    logic [95:0] bits;
+    bits = {1'b0, ADDR_BIST_LAST, 8'h00, data, {2{1'b0, ADDR_IRQ_ENABLE, 8'h00, other}}};
+    @(posedge spi_sclk);
+    #(30.0);
+    spi_csn = 1'b0;
+    for (int i = 1; i <= 96; i++) begin
+      spi_mosi = bits[96 - i];
+      #(SPI_PERIOD - 31.0);
+      if (spi_miso !== 1'b0)
+        error($sformatf("spi_miso %b at rise %0d of a write with 96 SCLK rises", spi_miso, i));
+      @(posedge spi_sclk);
+      if (i == 32)
+        write_applied(ADDR_BIST_LAST, data);
+      #(30.0);
+    end
+    spi_csn = 1'b1;
+    spi_mosi = 1'b0;
+    repeat (3) @(posedge spi_sclk);
+    read_check(ADDR_BIST_LAST, data, "BIST_LAST_ADDR after a write with 96 SCLK rises");
+    read_check(ADDR_IRQ_ENABLE, reg_irq_enable, "IRQ_ENABLE after a write with 96 SCLK rises");
   endtask
 
   // edges count from rst_n or test_mode rising, and mac_clk carries the group 3 clock
@@ -1837,6 +2115,13 @@ module gavdos_dfr_tb;
     repeat (12) @(posedge core_clk);
     if (mac_valid !== 1'b1 || spi_miso !== 1'b1)
       error($sformatf("mac_valid %b spi_miso %b moved in test mode before any shift", mac_valid, spi_miso));
+
+    // spi_csn clears nothing in test mode
+    spi_csn = 1'b1;
+    spi_mosi = 1'b0;
+    #(SPI_PERIOD);
+    if (spi_miso !== 1'b1)
+      error("spi_csn high cleared spi_miso in test mode");
 
     // rst_n reaches the reset nets without a clock
     #(3.0);
@@ -2238,7 +2523,10 @@ module gavdos_dfr_tb;
       "orderings": run_orderings();
       "minislot_mix": run_minislot_mix();
       "framing": run_framing();
-      "overrun_config": run_overrun_config();
+      "overrun_config": begin
+        run_overrun_config();
+        run_frame_length();
+      end
       "reset_chip": run_reset_chip();
       "reset_input": run_reset_input();
       "reset_channel": run_reset_channel();
