@@ -605,3 +605,115 @@ edited database, and any crosstalk analysis of the lengthened nets. Trial run 19
 bench, coverage, mutants and gate-level simulation. It ended in SIGNOFF FAIL on routing and
 DRC (RV-1), with LVS passing 24 of 24 items, and its goals and record errors come from the
 parts that it left out (no bench figure, no row in the run table).
+
+
+Release 3.0
+===========
+
+Rows R3-1 to R3-5 are faults of release 2.1 found at its pins and in its constraints, and rows
+R3-6 onwards come from the review of their fixes (Gavdos-DFR interface specification, section
+Releases). The review worked the cases through the RTL of release 3.0 in the testbench, in
+benches of its own at the chip's pins, by hand against the drain bound, and through the
+shift, capture and flow constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 10 27 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - K = 32, C = 1, R = 1, T = 0 on all channels at the nominal load (one symbol every 20
+       core cycles per channel). FRAME = K 1 is written in the middle of each channel's
+       third frame. The four K = 32 frames then drain round robin for about 33,800 core
+       cycles while each channel completes a K = 1 frame every 2,560, and the second to the
+       fourteenth of them find both regions taken: 13 overruns per channel, 52 in all. Any
+       new K below about 0.4 (K + 1) of the old one does the same.
+     - Serious
+     - FRAME takes a lower K only while all four channels are in reset, when no frame is
+       held, and an equal or higher K at any time (Gavdos-DFR specification, section Drain
+       rate).
+     - ``overrun_config`` (release 2.1: 52 overruns; release 3.0: write ignored, no
+       overrun, every word compared, then K 1 under reset and K raised in traffic)
+   * - R3-2
+     - A read of ID is cut by ``spi_csn`` 0 to 45 ns after rise 17, when ``spi_miso``
+       carries bit 15 (a 1). ``spi_miso`` stays 1 while ``spi_csn`` is high, and the host
+       samples 1 at rise 1 of the next transaction.
+     - Medium
+     - ``spi_csn`` high clears ``spi_miso`` and the read shift register with the bit
+       counter, masked in test mode.
+     - ``spi`` (cuts at 0 and 45 ns, with SCLK stopped and running), ``test_mode``
+   * - R3-3
+     - The scan-enable tree was timed only by the flow's constraints before the repair
+       rounds. The sign-off modes held its buffer constant, so neither the rise into the
+       ``SCE`` pins and group 0's gate within one core period nor the fall against group
+       3's last shift pulse was timed on the final database.
+     - Serious
+     - ``capture`` leaves the scan enable free and times its tree from the scan-state
+       register, setup over one core period and hold at the launching edge, against every
+       group clock.
+     - Sign-off slack in ``capture`` at both corners (run 21)
+   * - R3-4
+     - ``scan_en`` changes 0 to 4 ns after the pin edge at which the scan-state register
+       samples it, whose clock arrives about 0.9 to 2.1 ns after that edge, and the
+       release of ``rst_n`` starts the tester cycle count at the phase counter. Both pins
+       were constants in ``shift`` and ``capture``, so no mode made the hold, recovery or
+       removal check.
+     - Serious
+     - Both pins have the tester's input window in ``shift`` and ``capture``. ``rst_n`` is
+       timed into the phase counter and the scan-state register, and its other loads are
+       held at 1, because the group gates stay closed for at least three core edges after
+       the release. The flow times the same paths.
+     - Sign-off slack in ``shift`` and ``capture`` at both corners (run 21)
+   * - R3-5
+     - ``dmd_valid`` changes 0 to 8 ns after either ``dmd_clk`` edge and is captured at the
+       rising edge, but had input delays against the rising edge only, so its setup was
+       judged over 31 ns instead of 11.5 ns.
+     - Medium
+     - Falling-edge input delays as for ``dmd_data``, and the port budget with both edges.
+     - Sign-off sdc and slack in ``func`` (run 21)
+   * - R3-6
+     - With R3-1's rule and FRAME's reset value of K = 32, no channel is in reset after
+       ``rst_n``, so the start-up write of a lower K (FRAME = 0x0007) is ignored, and every
+       channel builds 32-interval frames from the demodulator's 8-interval ones. No counter
+       or interrupt shows it.
+     - Serious
+     - FRAME resets to K = 1, so that the write that sets K after ``rst_n`` is always a
+       raise.
+     - ``spi`` (reset value, raises and lower values case by case), ``reset_chip``, and the
+       four-state reset simulation, which writes FRAME after reset
+   * - R3-7
+     - At K = 1, a short last interval on a channel whose other region still holds a READY
+       frame ends the damaged frame and starts the next one in the same cycle. The new
+       frame finds the damaged frame's region still taken and overruns, so one framing
+       error costs two frames. At K of 2 or more the READY frame has drained by then.
+     - Medium
+     - None. The input holds a framing error, so it is not the nominal input, and the
+       interface states the outcome (Requests that meet). The reference model frees the
+       damaged frame's region at once and would predict the next frame as sent.
+     - Not covered by a bench run
+   * - R3-8
+     - The benches named 0xDF05 the ID of release 2.1.
+     - Minor
+     - Named release 3.0.
+     - Reading the code
+
+Cases worked without a fault: release 2.1's case of R3-1 under release 3.0 (ignored, four
+frames a channel sent, no overrun); the host procedure in traffic (79 frames of K = 1 a
+channel after it, no overrun); raises from 1 to 2 to 32 with channel phases 40 symbols
+apart, with C = 1 on all channels and with C = 1 on one and 32 on the others; the bound for
+raises by hand (with K never falling, at most one frame of each other channel becomes READY
+inside a frame's drain, and its K is no larger); the STATUS bits against frame starts (a
+channel's clear holds while its bit is set, so no frame that latched the old K survives a
+lower K); a lower K while a channel reset is requested but not yet effective, or with some
+channels only in reset (ignored); a raise in the cycle of a frame start (either value, as
+documented); INPUT_RESET, ALIGN and OUTPUT_RESET (no change to the rule); BIST under the same
+reset signal; late and missing strobes at K = 1 (only the damaged frame lost); the
+``spi_miso`` clear against recovery with ``spi_csn``'s 45 ns input delay; the capture-mode
+checks of the scan enable against the shift-mode events that they stand for (one period to
+group 0 and hold at group 3's last shift, so the checks are conservative); the case analysis
+on the other loads of ``rst_n`` (every other load, the ``dmd_clk`` and ``mac_div`` resets and
+the SPI counter clear included); and the falling-edge window of ``dmd_valid``.

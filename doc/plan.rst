@@ -1082,7 +1082,11 @@ run once per test, selected with ``+test=<name>``.
        kind of symbol, of a long last interval and of an owed discard, and with the drain
        held
    * - ``overrun_config``
-     - Frame overrun (drain held by OUTPUT_RESET), configuration change in mid-frame
+     - Frame overrun (drain held by OUTPUT_RESET), configuration change in mid-frame. From
+       release 3.0 also K lowered from 32 to 1 in traffic at the nominal load (ignored, no
+       overrun, every word compared), a lower K written while a channel reset is requested
+       but not yet effective, K 1 taken under the channel-reset procedure, 24 frames of K 1
+       at the nominal load, and K raised in traffic, with no overrun
    * - ``reset_chip``
      - ``rst_n`` in mid-traffic, access in the first cycle after
    * - ``reset_input``
@@ -1099,7 +1103,10 @@ run once per test, selected with ``+test=<name>``.
    * - ``spi``
      - All registers, write and read, RW1C, every counter nonzero and cleared alone with
        the others read back, saturation, ``spi_csn`` high in mid-transaction, unlisted
-       addresses
+       addresses. From release 3.0 also the FRAME rule for raises, equal and lower values
+       with each channel in or out of reset, a write with 64 extra SCLK rises, and reads of
+       ID cut 0 and 45 ns after rise 17 with ``spi_miso`` checked low until and through the
+       next transaction
    * - ``bist``
      - Short-range BIST with start refused while channels run, start, abort and restart,
        and signatures compared with the model. From release 2.1 also the end-of-run
@@ -1108,7 +1115,8 @@ run once per test, selected with ``+test=<name>``.
    * - ``test_mode``
      - Test-mode clocking seen on ``mac_clk`` (group 3): shift pulses at core edges 4n + 3,
        one idle shift cycle, a single capture pulse and another idle cycle after
-       ``scan_en`` falls, and ``rst_n`` acting directly on the outputs
+       ``scan_en`` falls, and ``rst_n`` acting directly on the outputs. From release 3.0
+       also ``spi_csn`` high leaving ``spi_miso`` alone in test mode
 
 The bank sharing is also checked with two Murphi models, one of the messages between the
 channel units and one of the bank pipeline cycle by cycle. At depth 1 they are the only
