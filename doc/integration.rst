@@ -11,12 +11,13 @@ the views that are handed over for integration.
 Release
 =======
 
-Release 2.1 is release 2.0's final database with the metal-only fix ``bist_end_irq``: the end of
-every BIST run, completed or aborted, sets IRQ_STATUS[9], and ID reads 0xDF04 (Gavdos-DFR
-interface specification, section Releases). Its base layers are release 2.0's. The fix is made
-from four spare gates and a spare tie cell, and it changes Metal1 to Metal4 and Via1 to Via3
-only. Run 19, ``make signoff`` from a clean checkout, built release 2.0 and then the fix on its
-final database and signed off both (record ``runs/013_release_2_1.rst``).
+Release 3.0 is a new mask set on release 2.0's floorplan, pinout, clock distribution and grid.
+Its RTL carries release 2.1's function, FRAME takes a lower K only while all four channels are
+in reset and resets to K = 1, ``spi_csn`` clears ``spi_miso`` at once, and ID reads 0xDF05
+(Gavdos-DFR interface specification, section Releases). Its constraints also time the scan
+enable, ``scan_en`` and ``rst_n`` in the test modes and the falling-edge window of
+``dmd_valid``. Run 21, ``make signoff`` from a clean checkout, built and signed it off (record
+``runs/015_release_3_0.rst``).
 
 Each release is built from the commit that its signed-off run was made at. A fresh clone holds
 branch main and no tags, so a release is checked out by its commit, for example
@@ -53,10 +54,16 @@ pictures, documents and later measurements, and none changes how a database or G
      - b554026
      - 19
      - Metal-only fix ``bist_end_irq`` on release 2.0's final database
+   * - 3.0
+     - 0xDF05
+     - e6385f3
+     - 21
+     - New mask set with release 2.1's function, the FRAME rule and the ``spi_miso`` clear
 
-At commit b554026 the flow builds release 2.0 from the same files as at 419490b, and then
-release 2.1. The views described below exist for both, release 2.1's under
-``build/views/bist_end_irq``.
+At commit b554026, and up to f75f422, the flow builds release 2.0 from the same files as at
+419490b, and then release 2.1, whose patches and configuration stay in ``eco/bist_end_irq/``.
+From release 3.0 on the flow builds release 3.0 alone, and release 2.1's patches no longer
+apply to the RTL.
 
 
 Board
@@ -79,16 +86,21 @@ Start-up
 2. Release ``rst_n``. Each clock domain leaves reset after two edges of its own clock. The SPI
    domain needs two ``spi_sclk`` rising edges with ``spi_csn`` high before the first
    transaction is accepted.
-3. Read ID to check the SPI link. Release 2.1 reads 0xDF04, release 2.0 0xDF03, release 1.1
-   0xDF02 and release 1.0 0xDF01.
-4. Write FRAME and CHANNEL_CONFIG, then IRQ_ENABLE. The reset values give K = 32, C = 2,
-   R = 32 and T = 0, so an unconfigured part already drains the peak workload.
+3. Read ID to check the SPI link. Release 3.0 reads 0xDF05, release 2.1 0xDF04, release 2.0
+   0xDF03, release 1.1 0xDF02 and release 1.0 0xDF01.
+4. Write FRAME and CHANNEL_CONFIG, then IRQ_ENABLE. On release 3.0 the reset values give
+   K = 1, C = 2, R = 32 and T = 0, so the write of K after reset is always taken. Earlier
+   releases reset to K = 32.
 5. Each channel waits for its next strobe, which becomes interval 0 of its first frame.
    ALIGN moves a channel's frame phase to its next strobe where the demodulator's frame
    start is known to software.
 
 A configuration change takes effect at each channel's next frame. K is shared by the four
-channels, because a K per channel lets a short-frame channel be starved by round robin.
+channels, because a K per channel lets a short-frame channel be starved by round robin. On
+release 3.0 a lower K is taken only while all four channels are in reset: set
+CHANNEL_RESET[3:0], wait until STATUS shows the four channels in reset, write FRAME and clear
+CHANNEL_RESET. Frames held by the channels are lost in that reset. A higher K is taken at any
+time.
 
 
 Resets in operation
@@ -107,8 +119,8 @@ The BIST is started over SPI while all four channels are held in reset. BIST_LAS
 the last row tested (1023 for the full range, which takes about 30 core cycles per row).
 When BIST_STATUS shows done, the four 64-bit signatures are read from BIST_SIGNATURE and
 compared with the fault-free values, which the reference model in ``model/`` computes for any
-row range. On release 2.1 ``irq`` (with IRQ_ENABLE[9]) signals the end of every run, an
-aborted one too. On earlier releases it signals a completed run only, so software that may
+row range. On releases 2.1 and 3.0 ``irq`` (with IRQ_ENABLE[9]) signals the end of every
+run, an aborted one too. On earlier releases it signals a completed run only, so software that may
 abort a run must poll BIST_STATUS.
 
 
@@ -681,3 +693,11 @@ The measurement ``make spare-cells`` reads the fix's ``spares.rpt`` through
 ``SPARE_FIX_MAP``. A spare in use must be named there and have every input on a net, and a
 tie may hold a pin outside its cluster only when the report names it. ``make spare-map``
 gives the used spares a column in the specification's table and marks them on the map.
+
+Release 2.1 was made in this way, as the fix ``bist_end_irq`` on release 2.0's final
+database. Its patches, ``modules.tcl``, ``settings.mk`` and sign-off configuration
+(``signoff.toml``, which stood in ``signoff/`` as ``gavdos_dfr_bist_end_irq.toml``) stay in
+``eco/bist_end_irq/``. They run at commit f75f422, where ``make signoff`` builds release 2.0
+and then the fix, and CI applies the patches and runs the fix's sign-off on lock, design and
+bench. Release 3.0 carries the change in its RTL, so the patches no longer apply to the
+project tree.

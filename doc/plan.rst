@@ -879,8 +879,12 @@ routed wires extracted as ``make clock-tree`` extracts them. The structure has e
 to a sink (pad, four trunk buffers, gate, group root, two repeaters, feed, L2, L1). Placed and
 routed globally, without derates, it reaches its sinks at 2.1 to 2.5 ns (run 13, estimate);
 routed and extracted, the ``core_clk`` sinks lie at 2.080 to 2.407 ns, a skew of 0.327 ns
-(run 16, ``make clock-tree``). The skew budget is 0.45 ns of the
-specification's 0.6 ns: 0.15 ns between branches, whose routes range from 0.3 to 1.4 mm
+(run 16, ``make clock-tree``). In run 21 (release 3.0) they lie at 2.067 to 2.600 ns, a skew
+of 0.533 ns, which is inside the specification's 0.6 ns but over the budget below. Its
+latest sinks are the bank registers of channels 0 and 1 behind the north band's east feed of
+groups 0 and 1, where each group's feed buffer drives six L2 buffers and 258 to 266 fF in
+0.40 to 0.43 ns at the slow corner with derates, so that the band branch takes the whole
+0.75 ns of its budget. The skew budget is 0.45 ns of the specification's 0.6 ns: 0.15 ns between branches, whose routes range from 0.3 to 1.4 mm
 over the same three stages, 0.2 ns within the leaf trees, whose clusters and SRAM pin loads
 differ, and 0.1 ns for the stand-in buffer at the ungated root and the test muxes. Each
 scan group is held to the same 0.6 ns in shift and capture. The ``dmd_clk`` and

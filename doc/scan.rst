@@ -381,12 +381,16 @@ Release 2.1 rewires spare gates between scan flops in the metal layers. No ``SCD
 clock pin changes, so the chains and their order are release 2.0's, and the new gates are
 observed through capture like any other logic.
 
-.. list-table:: Results on the final databases of runs 19 (release 2.1), 18 (release 2.0) and 17 (release 1.1)
+.. list-table:: Results on the final databases of runs 21 (release 3.0), 19 (release 2.1), 18 (release 2.0) and 17 (release 1.1)
    :header-rows: 1
    :widths: 26 74
 
    * - Check
      - Result
+   * - Chain check and shift simulation, run 21, release 3.0
+     - Passed. 8 chains of 730 and 731 flops, groups within 0.02% of a quarter, 768 capture
+       registers with ``SCE`` from ``test_mode``. 2,198 tester cycles (85.8 us), reset,
+       flush, load and capture of 5,843 bits each, with no error and no unknown bit.
    * - Chain check, run 18
      - Passed. 8 chains of 730 and 731 flops, groups within 0.05% of a quarter, 768 capture
        registers with ``SCE`` from ``test_mode``.
