@@ -218,3 +218,32 @@ Runs
      - LVS and DRC pass
      - 684,384 (51.5% with SRAMs)
      - 014_crosstalk_bound
+   * - Release 2.1 rebuilt with ``make release-fix`` at f75f422 (DEF and netlist equal to run
+       20's), judged with the lock's limits and release 3.0's constraints
+     - GDS of both; sign-off ``sdc`` and ``slack`` only
+     - +0.607 (func, slow)
+     - 0
+     - -0.735 (``rst_n`` removal at the phase counter, shift and capture, slow)
+     - 0
+     - not run
+     - 684,384 (51.5% with SRAMs)
+     - 015_release_3_0
+   * - Run 21a, ``make gds`` from a clean checkout at abc3209 (release 3.0, first RTL)
+     - stopped at the repair rounds for the change of FRAME's reset value
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 015_release_3_0
+   * - Run 21, ``make gds`` from a clean checkout at 1a2b32d, then ``make signoff`` at e6385f3
+       (release 3.0)
+     - GDS, whole sign-off (PASS), every own measurement passes
+     - +0.345 (func, slow)
+     - 0
+     - +0.051 (``mac_data[3]`` output, func, fast)
+     - 0
+     - LVS and DRC pass
+     - 688,405 (51.6% with SRAMs)
+     - 015_release_3_0
