@@ -200,8 +200,13 @@ next change to the distribution script, and it was not made for this release.
 
 Chains (730 and 731 flops), shift simulation (5,843 bits, no error), the four-state reset
 simulation (ID 0xDF05) and the full-range BIST simulation (four signatures equal to the
-model's, 30,738 core cycles) pass. ``signoff run --release`` in the same clone, with an
-``--out`` of its own, is given in the README with its verdict. The final files:
+model's, 30,738 core cycles) pass. ``signoff run --release`` in the same clone afterwards,
+with an ``--out`` of its own, passed in 26 minutes at eight jobs::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS gavdos_dfr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make views`` on the final database read back all 14 views. The final files:
 
 .. list-table::
    :header-rows: 1

@@ -10,117 +10,113 @@ across a hierarchy does not apply.
 
 ![layout](runs/layout.png)
 
-*Release 2.0's final database, run 18 (`make pictures`: `scripts/dump_boxes.tcl` and
+*Release 3.0's final database, run 21 (`make pictures`: `scripts/dump_boxes.tcl` and
 `scripts/layout_picture.py`): the four SRAM rows, the standard cells between them, the pad
-ring. Release 2.1 keeps these base layers. `runs/clock_tree.png` shows the clock distribution
-(`scripts/clock_picture.tcl` and `scripts/clock_picture.py`), and `runs/spare_cells.png` the
-46 spare-cell clusters beside the tree cells with the four spares that release 2.1 uses
-(`make spare-map`).*
+ring. `runs/clock_tree.png` shows the clock distribution (`scripts/clock_picture.tcl` and
+`scripts/clock_picture.py`), and `runs/spare_cells.png` the 46 spare-cell clusters beside the
+tree cells (`make spare-map`).*
 
-`make signoff` takes a clean checkout to release 2.0's GDS with seal ring and fill, then makes
-the metal-only fix of release 2.1 on that final database, and runs `signoff` and the project's
-own measurements on both. **Release 2.1 is signed off**, as releases 1.0 to 2.0 were.
+`make signoff` takes a clean checkout to release 3.0's GDS with seal ring and fill, and runs
+`signoff` and the project's own measurements on it. **Release 3.0 is signed off**, as
+releases 1.0 to 2.1 were.
 
 | Release | ID | What it is | Commit | Run | Sign-off |
 |---|---|---|---|---|---|
 | 1.0 | 0xDF01 | The chip | df5e635 | Run 16, `make signoff` from a clean checkout, 133 minutes at eight threads | SIGNOFF PASS at `gavdos_dfr` (28 checks passed) and all eight own measurements; `signoff run --release` SIGNOFF PASS (30 checks) |
 | 1.1 | 0xDF02 | Functional ECO `realign` on release 1.0's final database: a frame cut by ALIGN or INPUT_RESET is no longer counted as discarded (`doc/interface.rst`, section Releases) | bf2a4d0 | Run 17, `make signoff` from a clean checkout, rebuilding release 1.0 and the ECO, 140 minutes at eight threads | SIGNOFF PASS at `gavdos_dfr_realign` (30 checks passed, frozen and lock among them) and all eight own measurements; `signoff run --release` on the ECO's configuration SIGNOFF PASS (31 checks) |
 | 2.0 | 0xDF03 | New mask set: release 1.1's function in the RTL, no unknown capture behind the SRAMs in test mode, spare cells for metal-only fixes | 419490b | Run 18, `make signoff` from a clean checkout, 109 minutes at eight threads | SIGNOFF PASS at `gavdos_dfr` (29 checks passed) and all nine own measurements; `signoff run --release` SIGNOFF PASS (30 checks, record among them) |
-| 2.1 | 0xDF04 | Metal-only fix `bist_end_irq` on release 2.0's final database: the end of every BIST run, aborted too, sets IRQ_STATUS[9] (`doc/interface.rst`, section Releases) | b554026 | Run 19, `make signoff` from a clean checkout, rebuilding release 2.0 and the fix, 144 minutes at eight threads | SIGNOFF PASS at `gavdos_dfr_bist_end_irq` (30 checks passed, frozen and lock among them) and all nine own measurements, after SIGNOFF PASS at `gavdos_dfr` for release 2.0; `signoff run --release` on the fix's configuration SIGNOFF PASS (31 checks, record 38 of 38) |
+| 2.1 | 0xDF04 | Metal-only fix `bist_end_irq` on release 2.0's final database: the end of every BIST run, aborted too, sets IRQ_STATUS[9] | b554026 | Run 19, `make signoff` from a clean checkout, rebuilding release 2.0 and the fix, 144 minutes at eight threads | SIGNOFF PASS at `gavdos_dfr_bist_end_irq` (30 checks passed, frozen and lock among them) and all nine own measurements, after SIGNOFF PASS at `gavdos_dfr` for release 2.0; `signoff run --release` on the fix's configuration SIGNOFF PASS (31 checks, record 38 of 38) |
+| 3.0 | 0xDF05 | New mask set: release 2.1's function in the RTL; FRAME takes a lower K only while all channels are in reset and resets to K = 1; `spi_csn` clears `spi_miso`; sign-off times the scan enable, `scan_en` and `rst_n` in the test modes and `dmd_valid` at both edges | e6385f3 | Run 21, `make gds` from a clean checkout at 1a2b32d (80 minutes), then `make signoff` at e6385f3, whose later commits touch only the bench, model and documents (31 minutes), at eight threads | SIGNOFF PASS at `gavdos_dfr` (29 checks passed) and all nine own measurements; `signoff run --release` SIGNOFF PASS (30 checks, record 20 of 20) |
 
 A release is built from its commit. A fresh clone holds branch main and no tags, so check out
-the commit (`git checkout b554026`), and make a tag on it where a name is wanted
-(`git tag 2.1 b554026`). Commits after a release's commit add its record, figures, reports,
-pictures, documents and later measurements, and none changes how a database or GDS is built. Release 1.1's patches,
-make fragment and sign-off configuration are at bf2a4d0 under `eco/realign/` and `signoff/`.
+the commit (`git checkout e6385f3`), and make a tag on it where a name is wanted
+(`git tag 3.0 e6385f3`). Commits after a release's commit add its record, figures, reports,
+pictures, documents and later measurements, and none changes how a database or GDS is built.
+Release 1.1's patches, make fragment and sign-off configuration are at bf2a4d0 under
+`eco/realign/` and `signoff/`. Release 2.1's patches and sign-off configuration stay in
+`eco/bist_end_irq/` and run at f75f422, where `make signoff` builds release 2.0 and then the
+fix (`doc/integration.rst`, section Metal-only fixes). They no longer apply to the RTL.
 
-Release 2.1 (record in `runs/013_release_2_1.rst`) keeps release 2.0's base layers, clock tree,
-placement and pins. Its RTL change is a patch in `eco/bist_end_irq/`, from which the cone
-comparison derives five new gates. `eco/spares.tcl` makes them from four spare gates and a
-spare tie cell near the register block and routes the nets whose pins change (17 rerouted in
-all, two of them held neighbours), with every other signal net held, on Metal1 to Metal4 (`doc/integration.rst`, section Metal-only fixes).
-Metal1 to Metal4, Via1 to Via3 and the fill of Metal2 to Metal4 change. Every other mask,
-Via4, Metal5 and the grid's TopVia1 to TopMetal2 among them, is release 2.0's. Slack moved by
-at most 3 ps in any mode and corner. Release 2.0 (record `runs/012_release_2_0.rst`) is
-built on release 1.0's floorplan, pinout, clock distribution, grid and constraints, with
-release 1.1's change in its RTL, known capture behind the SRAMs in test mode (`doc/scan.rst`,
-section SRAM capture registers) and 46 clusters of 690 spare gates (`doc/plan.rst`, section
-Spare cells). The targets table gives release 2.0's figures from run 18 and release 2.1's
-from run 19 where they differ. `runs/signoff.csv` holds run 19's figures of both releases,
-which run 20 repeated byte for byte from a clean checkout on a replaced machine. The fix's
-crosstalk bound (`make fix-crosstalk`, run 20) passes in every mode and corner.
+Release 3.0 (record `runs/015_release_3_0.rst`) is built on release 2.0's floorplan, pinout,
+clock distribution and grid with a new placement. Three faults of release 2.1 are mended:
+lowering K in traffic overran 52 frames at the nominal load (bench run `overrun_config`),
+`spi_miso` stayed high after a read cut by `spi_csn` (run `spi`), and three timing checks were
+missing from sign-off. Release 2.1, rebuilt bit for bit, fails the new checks on the
+`dmd_valid` port budget and on `rst_n` removal at the phase counter (-0.735 ns), and the new
+`scan_en` hold and scan-enable setup checks fail on an edited copy of it; release 3.0 meets all
+of them. `runs/signoff.csv` holds run 21's figures of release 3.0 and run 19's of release 2.1.
 `signoff/pending` is empty.
 
-RTL freeze: the RTL (`rtl/`) is frozen at commit ef187e0, release 2.0's change. Release 2.1's
-RTL change is the patch `eco/bist_end_irq/rtl.patch`, applied to a copy, so the frozen RTL
-and the flow still rebuild release 2.0's database. The earlier freeze was at 34bb67e.
+RTL freeze: the RTL (`rtl/`) is frozen at commit 1a2b32d, release 3.0's change. The earlier
+freezes were at ef187e0 (release 2.0) and 34bb67e.
 
 ## Targets and results
 
-| Target (the specification's) | Limit | Release 2.0, run 18 | Release 2.1, run 19 | Check |
-|---|---|---|---|---|
-| Core clock, setup in every mode and corner | 102.4 MHz (9.766 ns), no negative slack | worst +0.607 ns (func, slow); `irq` output +0.775 ns; shift and capture +0.663 ns | +0.607 ns (func, slow); shift and capture +0.665 ns; every mode and corner within 3 ps of 2.0 | `signoff` slack |
-| Hold and removal, all modes and corners | no negative slack | worst hold +0.052 ns (SRAM `A_DIN`, func, fast); removal +0.261 ns | as 2.0 in func; shift and capture at the fast corner +0.091 ns (2.0: +0.092) | `signoff` slack |
-| Recovery | no negative slack | worst +4.151 ns (func, slow); `rst_n` is timed only into the reset synchronizers in func and is a constant in shift and capture | +4.148 ns | `signoff` slack, constrained |
-| Clock slew and port skew | 150 ps at typical; 3% of the period or 500 ps with macros | slew 109 ps; port skew at most 0.452 ns (`dmd_clk`, limit 1.172 ns), 0.054 ns at `core_clk` | slew 109 ps; port skew as 2.0 | `signoff` clocks |
-| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner in every mode | as 2.0 | `signoff` electrical |
-| Clock insertion and skew, every `core_clk` sink with the SRAM clock pins | 3.5 ns and 0.6 ns at the slow corner | 2.090 to 2.442 ns, skew 0.352 ns; `mac_div` divider 1.311 ns; `dmd_clk` 2.181 ns, `spi_sclk` 1.653 ns | 2.090 to 2.443 ns, skew 0.353 ns; `mac_div` divider 1.312 ns; `dmd_clk` and `spi_sclk` as 2.0 | `make clock-tree` |
-| Scan group skew in shift and capture | 0.6 ns | 0.216 to 0.362 ns per group, 0.363 ns over all groups in capture | 0.216 to 0.362 ns per group, 0.365 ns over all groups in capture | `make clock-tree` |
-| Drain rate on the MAC bus | 500 words per 1,000 core cycles | 500 over the full-drain window | as 2.0 | `signoff` goals |
-| Outline | 11,830,000 um2 | 3,436 um square, 11,806,096 um2 | as 2.0 | `signoff` goals |
-| Signal wires | Metal1 to Metal5 | no wire on TopMetal1 or TopMetal2; 0 router violations, 0 antenna violations, no open or short | as 2.0; the fix's wires on Metal1 to Metal4 only | `signoff` goals, routing, antenna |
-| Standard cells | about 31,000 (plan, at `WB_DEPTH` 2) | 27,528 logic cells synthesized at `WB_DEPTH` 1 (30,322 with buffers and ties); 39,013 placed: 35,282 logic, 1,868 delay, 943 tree and 920 spare (690 spares and 230 ties) | 27,479 logic cells synthesized from the patched RTL; the same 39,013 placed cells, of which 35,286 logic (four spares in use) and 916 spare (686 spares and 230 ties) | `signoff` size, placement; `make utilization` |
-| Utilization | 52% | 51.5%, 51.4% without the spares (0.684 mm2 of cells and 3.167 mm2 of SRAM in a 7.476 mm2 core) | as 2.0 | `make utilization` |
-| Hold buffers | under 10% of cell area | 4.46% (1,868 delay cells) | as 2.0 | `make hold-buffers` |
-| Spare cells | about 2% of the logic cells, inputs tied, outputs unloaded, on no chain | 690 in 46 clusters, 1.98% of the layout's logic cells; the only cells with every input tied and no output read | 686 unused in 46 clusters, 1.97%; four in use and one tie holding a logic input, each pin on the net that the fix's report gives | `make spare-cells` |
-| Scan chains | 8, lengths within 5%, groups within 2% | 730 to 731 flops, groups within 0.05%; reset, flush, load and capture of 5,843 bits with no bit, unknown, `SCE`, pulse, SRAM-enable or `rst_n` error, and no bit masked (768 unknown on release 1.1) | as 2.0, chains and order unchanged; shift simulation of 5,843 bits with no error or unknown bit | `make chain_check`, `scripts/shift_sim` |
-| BIST | full range, signature checked | March C- over all 1,024 rows of the 12 SRAMs on the final netlist, four signatures equal to the model, 30,738 core cycles | as 2.0 (same signatures, 30,738 core cycles) | `make bist-sim` |
-| Static IR, shift | 2% at 1.25 times | 0.95% VDD, 0.81% VSS (worst core period of a random-fill shift, at 1.25 times) | as 2.0 | `make shift-ir` |
-| Static IR, functional | 1.6% on the workload | 0.29% VDD, 0.25% VSS over the full-drain window, fed at the supply pads; 64.9 mW at the slow corner | as 2.0; 64.90 mW | `signoff` ir, power |
-| Reset | no unknown control output | passes | passes, ID 0xDF04 | `make reset-x` |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 90% | 90% and 90% (patched bench) | `signoff` mutants |
-| Coverage | 90% of lines and branches | 100% of lines, 98.7% of branches | 100% of lines, 99.2% of branches (patched bench) | `signoff` coverage |
-| Gate-level simulation, equivalence | every run, proof | every bench run on both netlists from four starts; final netlist proved equal to the synthesized netlist and to the RTL | as 2.0, against the patched RTL and its synthesis | `signoff` gatesim, equiv, rtl |
-| DRC, LVS | clean | both pass; DRC runs the kit's main rules with density, as a release does above 10,000 cells | as 2.0 | `signoff` drc, lvs |
-| Crosstalk on a fix's changed nets (the project's bound) | no negative slack | n/a | coupling on the 16 routed nets at twice and at zero its value: worst setup +0.607 ns (func, slow), hold +0.052 ns (func, fast), test modes within 4 ps of the unscaled slack; run 20 | `make fix-crosstalk` |
+| Target (the specification's) | Limit | Release 3.0, run 21 | Check |
+|---|---|---|---|
+| Core clock, setup in every mode and corner | 102.4 MHz (9.766 ns), no negative slack | worst +0.345 ns (func and shift, slow: channel 1's walker into the drain arbiter); capture +0.816 ns; `irq` output +0.673 ns | `signoff` slack |
+| Hold and removal, all modes and corners | no negative slack | worst hold +0.051 ns (`mac_data[3]` output, func, fast), +0.053 ns at SRAM `A_ADDR`; shift and capture +0.073 ns; removal +0.094 ns (`rst_n` at the phase counter, shift and capture, fast) | `signoff` slack |
+| Recovery | no negative slack | worst +3.824 ns (func, slow); `rst_n` is timed into the reset synchronizers in func and into the phase counter and scan-state register in shift and capture (+4.067 ns) | `signoff` slack, constrained |
+| Test-mode sequencing: scan enable, `scan_en`, `rst_n` | no negative slack, tester window 0 to 4 ns | scan-enable tree +2.391 ns setup over one period, +1.917 ns hold at the launching edge (capture); `scan_en` hold +0.363 ns (fast) | `signoff` slack |
+| Input delay | 8 ns per 19.5 ns DDR phase | `dmd_data` and `dmd_valid` at both edges; `dmd_valid` from the falling edge +5.758 ns (func, slow) | `signoff` sdc, slack |
+| Clock slew and port skew | 150 ps at typical; 3% of the period or 500 ps with macros | slew 114.5 ps; port skew at most 0.330 ns (`dmd_clk`, limit 1.172 ns), 0.020 ns at `core_clk` | `signoff` clocks |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner in every mode | `signoff` electrical |
+| Clock insertion and skew, every `core_clk` sink with the SRAM clock pins | 3.5 ns and 0.6 ns at the slow corner | 2.067 to 2.600 ns, skew 0.533 ns (the plan's budget is 0.45 ns; see Status); `mac_div` divider 1.308 ns; `dmd_clk` 1.950 ns, `spi_sclk` 1.699 ns | `make clock-tree` |
+| Scan group skew in shift and capture | 0.6 ns | 0.238 to 0.477 ns per group, 0.533 ns over all groups in capture | `make clock-tree` |
+| Drain rate on the MAC bus | 500 words per 1,000 core cycles | 500 over the full-drain window | `signoff` goals |
+| Outline | 11,830,000 um2 | 3,436 um square, 11,806,096 um2 | `signoff` goals |
+| Signal wires | Metal1 to Metal5 | no wire on TopMetal1 or TopMetal2; 0 router violations, 0 antenna violations, no open or short | `signoff` goals, routing, antenna |
+| Standard cells | about 31,000 (plan, at `WB_DEPTH` 2) | 27,508 logic cells synthesized at `WB_DEPTH` 1 (30,300 with buffers and ties); 39,256 placed: 35,516 logic, 1,884 delay, 936 tree and 920 spare (690 spares and 230 ties) | `signoff` size, placement; `make utilization` |
+| Utilization | 52% | 51.6%, 51.4% without the spares (0.688 mm2 of cells and 3.167 mm2 of SRAM in a 7.476 mm2 core) | `make utilization` |
+| Hold buffers | under 10% of cell area | 4.47% (1,884 delay cells) | `make hold-buffers` |
+| Spare cells | about 2% of the logic cells, inputs tied, outputs unloaded, on no chain | 690 in 46 clusters, 1.97% of the layout's logic cells; the only cells with every input tied and no output read | `make spare-cells` |
+| Scan chains | 8, lengths within 5%, groups within 2% | 730 to 731 flops, groups within 0.02%; reset, flush, load and capture of 5,843 bits with no bit, unknown, `SCE`, pulse, SRAM-enable or `rst_n` error, and no bit masked | `make chain_check`, `scripts/shift_sim` |
+| BIST | full range, signature checked | March C- over all 1,024 rows of the 12 SRAMs on the final netlist, four signatures equal to the model, 30,738 core cycles | `make bist-sim` |
+| Static IR, shift | 2% at 1.25 times | 0.88% VDD, 0.85% VSS (worst core period of a random-fill shift, at 1.25 times) | `make shift-ir` |
+| Static IR, functional | 1.6% on the workload | 0.29% VDD, 0.25% VSS over the full-drain window, fed at the supply pads; 64.99 mW at the slow corner | `signoff` ir, power |
+| Reset | no unknown control output | passes, ID 0xDF05 | `make reset-x` |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 90% | `signoff` mutants |
+| Coverage | 90% of lines and branches | 100% of lines, 99.49% of branches | `signoff` coverage |
+| Gate-level simulation, equivalence | every run, proof | every bench run on both netlists from four starts; final netlist proved equal to the synthesized netlist and to the RTL | `signoff` gatesim, equiv, rtl |
+| DRC, LVS | clean | both pass; DRC runs the kit's main rules with density, as a release does above 10,000 cells | `signoff` drc, lvs |
 
-Against release 1.1, release 2.0's setup gained 0.34 ns in func and in the test modes on a new
-placement. Clock insertion rose by 35 ps and skew by 25 ps, and `dmd_clk`'s port skew by
-0.107 ns, on the branches that the distribution script placed for the new sinks; three slacks
-fell by 3 to 5 ps (`runs/012_release_2_0.rst`). Release 2.1 moved no slack by more than 3 ps
-and no clock arrival by more than 4 ps against release 2.0 (`runs/013_release_2_1.rst`).
+Against release 2.0 (run 18), release 3.0's worst setup fell from +0.607 to +0.345 ns and its
+`core_clk` skew rose from 0.352 to 0.533 ns on a new placement of the same floorplan. Worst
+hold moved by 1 ps, utilization by 0.1 point and hold cells by 0.01 point, shift IR went from
+0.95% and 0.81% to 0.88% and 0.85%, and power from 64.90 to 64.99 mW
+(`runs/015_release_3_0.rst`).
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`) with the clock distribution's structure and
-budget and the spare cells, interface (`doc/interface.rst`) with every release, review table
-(`doc/design_review.rst`, release 2.1's rows RV-1 to RV-4 with the cases worked), scan
-description with the capture registers behind the SRAMs and generated chain list
+budget, the frame-length rule and the spare cells, interface (`doc/interface.rst`) with every
+release, review table (`doc/design_review.rst`, release 3.0's rows R3-1 to R3-8 with the
+cases worked), scan description with the test-mode timing and generated chain list
 (`doc/scan.rst`, `doc/scan_chains.rst`), BIST description (`doc/bist.rst`), integration notes
 with every release's commit, the hand-off views, the ECO tools and the metal-only fix method
-(`doc/integration.rst`) and bank-sharing model check (`doc/model_check.rst`); the full RTL and
-release 2.1's patch; the bench with mutants and coverage above their bars, patched for release
-2.1; constraints by mode with every exception reasoned; the crossings listed by scheme; the flow
-from a clean checkout to release 2.0's GDS with the designed clock distribution, stitched
-chains, spare cells, repair rounds after routing, seal ring and fill, and release 2.1's fix
-made from spares on it; sign-off of both; the project's own measurements on both; the views,
-reports and pictures of both releases. These figures come from run 19 at b554026 (release 2.1)
-and run 18 at 419490b (release 2.0), which run 19 rebuilt bit for bit (equal DEF and netlist).
-Run 20, `make signoff` at 3c0fd6f on a replaced machine, gave the same figures for both
-releases, and the crosstalk bound comes from its release 2.1 database with the tools of
-f8dce46 (`runs/014_crosstalk_bound.rst`).
+(`doc/integration.rst`) and bank-sharing model check (`doc/model_check.rst`); the full RTL;
+the bench with mutants and coverage above their bars; constraints by mode with every
+exception reasoned; the crossings listed by scheme; the flow from a clean checkout to release
+3.0's GDS with the designed clock distribution, stitched chains, spare cells, repair rounds
+after routing, seal ring and fill; sign-off; the project's own measurements; the views,
+reports and pictures of release 3.0. These figures come from run 21.
 
-Open: nothing in `signoff/pending`. Not checked by the project: the kit's extra DRC rules
-(a release above 10,000 cells leaves them out; they had not ended after an hour on run 11),
-capture current and IR in capture mode, crosstalk beyond the bound of `make fix-crosstalk`
-(glitches on quiet nets, a data net slowed while its clock speeds up, nets away from a fix),
-and timing of the hand-off views in a package or board flow (`doc/integration.rst`, Readback). A
-fix made from spares needs a fitting spare within 250 um of its loads, which the clusters give
-near the register block, frame states, schedulers and formatter. The spare flip-flops cannot
-serve a fix without a change of the clock tree. `signoff`'s structure check finds no spare as
-a constant output or unread input, so the configuration lists them in a comment with their
-reason and `make spare-cells` checks them; an `[[allow]]` entry would fail as matching
-nothing.
+Open: nothing in `signoff/pending`. Release 3.0's `core_clk` skew of 0.533 ns is inside the
+specification's 0.6 ns but over the plan's budget of 0.45 ns, because the north band's east
+feeds of groups 0 and 1 each drive six L2 buffers (`doc/plan.rst`, section Clock
+distribution); splitting those loads is the next change to the distribution script. A short
+last interval at K = 1 with the other region READY costs the next frame as well (review row
+R3-7); the interface states it, and no bench run covers it, since the model would predict the
+next frame as sent. Not checked by the project: the kit's extra DRC rules (a release above
+10,000 cells leaves them out; they had not ended after an hour on run 11), capture current
+and IR in capture mode, crosstalk (sign-off grounds coupling; `make fix-crosstalk` bounds it
+for a metal fix only), and timing of the hand-off views in a package or board flow
+(`doc/integration.rst`, Readback). A fix made from spares needs a fitting spare within
+250 um of its loads, which the clusters give near the register block, frame states,
+schedulers and formatter. The spare flip-flops cannot serve a fix without a change of the
+clock tree. `signoff`'s structure check finds no spare as a constant output or unread input,
+so the configuration lists them in a comment with their reason and `make spare-cells` checks
+them; an `[[allow]]` entry would fail as matching nothing.
 
 ## Using the repository
 
@@ -139,17 +135,13 @@ nothing.
 | `make reports` | Timing, clock, port, IR and hold-buffer reports by mode and corner under `build/reports`, from a sign-off run and the measurements |
 | `make scan_chains`, `make spare-map` | The chain list `doc/scan_chains.rst` with the full shift order under `build/docs`, and the spare-cell table `doc/spare_cells.rst` with `runs/spare_cells.png` |
 | `make pictures` | `runs/layout.png` and `runs/clock_tree.png` from the final database |
-| `make fix-src` to `make fix-views`, `make fix-masks`, `make fix-crosstalk` | A functional ECO named by `FIX` on the final database, with new cells or from spares in metal only, its views, its changed layers and the crosstalk bound on its changed nets (`eco/fix.mk`, `doc/integration.rst`, section Functional ECOs) |
-| `make release-fix` | Release 2.1: the fix `bist_end_irq` on release 2.0's final database, to its sealed GDS |
+| `make fix-src` to `make fix-views`, `make fix-masks`, `make fix-crosstalk` | A functional ECO named by `FIX` on the final database, with new cells or from spares in metal only, its views, its changed layers and the crosstalk bound on its changed nets (`eco/fix.mk`, `doc/integration.rst`, section Functional ECOs); release 2.1's fix `bist_end_irq` runs at f75f422 |
 | `make model` | The Murphi models (needs the Debian package `rumur`) |
 
-From a clean checkout at eight threads (run 19): synthesis to detailed placement 3 minutes,
-the clock distribution with the spares 1, global routing 6, detailed routing 15, the repair
-rounds 41, the final stage with seal ring and fill 6, release 2.1's fix to its sealed GDS 10
-(the edit itself 3, in two tries), `signoff run` 24 for release 2.0 and 31 for release 2.1,
-and the own measurements 6 for each, 144 minutes in all. Run 20 took 130 minutes on a
-replaced machine, and `make fix-crosstalk` takes 5 minutes at four threads. `make views` and `make fix-views`
-take about 3 minutes each at three threads.
+From a clean checkout at eight threads (run 21): `make gds`, synthesis to the sealed GDS
+with the repair rounds, 80 minutes, then `signoff run` 25 and the own measurements 6, 111
+minutes in all. CI (`.ci/run`) takes 14 minutes at four threads. `make views` takes about
+3 minutes at three threads.
 
 Tools the project needs: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), OpenROAD-flow-scripts with OpenROAD, OpenSTA (`sta`) and Yosys (`read_slang`),
@@ -163,7 +155,7 @@ Verilator with a C++ compiler, Icarus Verilog, KLayout with its Python module
 | `murphi/` | Model check of the bank sharing |
 | `flow/` | ORFS configuration, SDC by mode and the flow's Tcl hooks |
 | `scripts/` | The repair rounds, the project's own checks and measurements, views, reports and pictures |
-| `eco/` | The functional ECO tools (cone dump and comparison, edit with new cells or from spares, route check, changed layers, crosstalk bound) and their make targets; release 2.1's patches in `eco/bist_end_irq/`; release 1.1's patches are at bf2a4d0 |
+| `eco/` | The functional ECO tools (cone dump and comparison, edit with new cells or from spares, route check, changed layers, crosstalk bound) and their make targets; release 2.1's patches and sign-off configuration in `eco/bist_end_irq/`, which run at f75f422; release 1.1's patches are at bf2a4d0 |
 | `signoff/` | Sign-off configuration, the description that a fix's configuration shares with it, locked limits and the pending list |
 | `doc/` | Specification (`plan.rst`), interface, scan description and chain list, BIST description, integration notes with the hand-off views, design review, model check |
 | `runs/` | Table of runs, a record of each run that decided something, report excerpts, pictures and `signoff.csv` |
