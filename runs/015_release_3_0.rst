@@ -219,7 +219,7 @@ with an ``--out`` of its own, passed in 26 minutes at eight jobs::
      - 0b75200e504f224b0969c8fb04efcfc1
 
 A CI run (``.ci/run`` in a fresh clone with an empty home folder, ``NUM_CORES=4``) passed 7 of
-7 steps in 14 minutes at e6385f3.
+7 steps in 14 minutes at e6385f3, and in 13 minutes at 96b18c0.
 
 Not run: the kit's extra DRC rules (left out above 10,000 cells, as for every release),
 capture-mode current and IR, and a bench case for row R3-7, which the reference model would
