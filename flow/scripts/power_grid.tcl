@@ -8,8 +8,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core ring and mesh
+# The rings stand 5 um apart, because TopMetal2 lines over 5 um wide need 5 um of space
+# along a run of more than 50 um (rule TM2.bR). The inner ring takes the 2 um from its
+# core offset, so that the outer ring stays in line with the pad straps. Moved outward,
+# the outer ring lost its east corners to the tool's trimming.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 4.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 2.0 \
   -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 25.0 -extend_to_core_ring
