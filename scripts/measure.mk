@@ -11,7 +11,7 @@ MEASURE_ODB ?= $(call measure_newest,$(MEASURE_FINAL) $(addprefix $(MEASURE_RESU
 MEASURE_PLACED_ODB ?= $(call measure_newest,$(MEASURE_FINAL) \
   $(addprefix $(MEASURE_RESULTS)/,5_route.odb 4_cts.odb 3_place.odb))
 
-.PHONY: reset-x clock-tree hold-buffers utilization shift-ir spare-cells
+.PHONY: reset-x clock-tree hold-buffers utilization shift-ir spare-cells wide-space
 
 reset-x:
 	scripts/reset_x_sim/run.sh $(MEASURE_OUT)/reset_x
@@ -32,6 +32,12 @@ utilization:
 spare-cells:
 	mkdir -p $(MEASURE_OUT)
 	CHECK_ODB=$(MEASURE_ODB) $(if $(SPARE_FIX_MAP),SPARE_FIX_MAP=$(SPARE_FIX_MAP)) $(MEASURE_OPENROAD) -log $(MEASURE_OUT)/spare_cells.log scripts/spare_map.tcl
+
+# sealed and filled layout
+MEASURE_GDS ?= $(MEASURE_FINAL:.odb=.gds)
+
+wide-space:
+	scripts/wide_space.sh $(MEASURE_GDS) $(MEASURE_OUT)/wide_space
 
 shift-ir:
 	CHECK_ODB=$(MEASURE_ODB) MEASURE_THREADS=$(MEASURE_THREADS) scripts/shift_ir/run.sh $(MEASURE_OUT)/shift_ir

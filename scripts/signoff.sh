@@ -50,6 +50,7 @@ level() {
     if [ -n "$fix" ]; then
         step "$label: crosstalk bound on the changed nets" make fix-crosstalk FIX=$fix
     fi
+    step "$label: TopMetal2 wide-line spacing" scripts/wide_space.sh ${final%.odb}.gds build/measure/$label/wide_space
     step "$label: shift IR" make shift-ir MEASURE_ODB=$final MEASURE_OUT=build/measure/$label
     step "$label: full-range BIST simulation" env BIST_ODB=$PWD/$final \
         $tree/scripts/bist_sim/run.sh $PWD/build/measure/$label/bist_sim
