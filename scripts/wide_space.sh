@@ -3,16 +3,22 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+# KLayout takes a relative report path from the layout's folder
 gds=$1
-out=$2
+out=$(realpath -m "$2")
 if [ ! -f "$gds" ]; then
     echo "FAIL no layout $gds"
     exit 1
 fi
+gds=$(realpath "$gds")
 mkdir -p "$out"
 rm -f "$out/wide_space.lyrdb" "$out/wide_space.log"
 klayout -b -r scripts/wide_space.drc -rd input="$gds" -rd top_cell=gavdos_dfr \
     -rd report="$out/wide_space.lyrdb" > "$out/wide_space.log" 2>&1
+if grep -q "^ERROR" "$out/wide_space.log" || [ ! -f "$out/wide_space.lyrdb" ]; then
+    echo "FAIL KLayout stopped, see $out/wide_space.log"
+    exit 1
+fi
 
 python3 - "$out" <<'PYTHON'
 import re
