@@ -11,13 +11,16 @@ the views that are handed over for integration.
 Release
 =======
 
-Release 3.0 is a new mask set on release 2.0's floorplan, pinout, clock distribution and grid.
-Its RTL carries release 2.1's function, FRAME takes a lower K only while all four channels are
-in reset and resets to K = 1, ``spi_csn`` clears ``spi_miso`` at once, and ID reads 0xDF05
-(Gavdos-DFR interface specification, section Releases). Its constraints also time the scan
-enable, ``scan_en`` and ``rst_n`` in the test modes and the falling-edge window of
-``dmd_valid``. Run 21, ``make signoff`` from a clean checkout, built and signed it off (record
-``runs/015_release_3_0.rst``).
+Release 3.1 is a new layout of release 3.0's RTL and constraints, whose core ring meets the
+kit's wide-line spacing on TopMetal2. Release 3.0 is a new mask set on release 2.0's floorplan,
+pinout, clock distribution and grid. Its RTL carries release 2.1's function, FRAME takes a
+lower K only while all four channels are in reset and resets to K = 1, ``spi_csn`` clears
+``spi_miso`` at once, and ID reads 0xDF05 (Gavdos-DFR interface specification, section
+Releases). Its constraints also time the scan enable, ``scan_en`` and ``rst_n`` in the test
+modes and the falling-edge window of ``dmd_valid``. Release 3.1 has the same logic and ID.
+Run 22, ``make signoff`` from a clean checkout, built and signed it off (record
+``runs/016_release_3_1.rst``). Release 3.0's GDS breaks rule TM2.bR at two places along the
+core ring and is replaced by release 3.1's.
 
 Each release is built from the commit that its signed-off run was made at. A fresh clone holds
 branch main and no tags, so a release is checked out by its commit, for example
@@ -59,11 +62,16 @@ pictures, documents and later measurements, and none changes how a database or G
      - e6385f3
      - 21
      - New mask set with release 2.1's function, the FRAME rule and the ``spi_miso`` clear
+   * - 3.1
+     - 0xDF05
+     - 9deec0c
+     - 22
+     - New layout of release 3.0's RTL with the core rings 5 um apart
 
 At commit b554026, and up to f75f422, the flow builds release 2.0 from the same files as at
 419490b, and then release 2.1, whose patches and configuration stay in ``eco/bist_end_irq/``.
-From release 3.0 on the flow builds release 3.0 alone, and release 2.1's patches no longer
-apply to the RTL.
+From release 3.0 on the flow builds the current release alone, and release 2.1's patches no
+longer apply to the RTL.
 
 
 Board
@@ -86,11 +94,11 @@ Start-up
 2. Release ``rst_n``. Each clock domain leaves reset after two edges of its own clock. The SPI
    domain needs two ``spi_sclk`` rising edges with ``spi_csn`` high before the first
    transaction is accepted.
-3. Read ID to check the SPI link. Release 3.0 reads 0xDF05, release 2.1 0xDF04, release 2.0
-   0xDF03, release 1.1 0xDF02 and release 1.0 0xDF01.
-4. Write FRAME and CHANNEL_CONFIG, then IRQ_ENABLE. On release 3.0 the reset values give
-   K = 1, C = 2, R = 32 and T = 0, so the write of K after reset is always taken. Earlier
-   releases reset to K = 32.
+3. Read ID to check the SPI link. Releases 3.0 and 3.1 read 0xDF05, release 2.1 0xDF04,
+   release 2.0 0xDF03, release 1.1 0xDF02 and release 1.0 0xDF01.
+4. Write FRAME and CHANNEL_CONFIG, then IRQ_ENABLE. On releases 3.0 and 3.1 the reset values
+   give K = 1, C = 2, R = 32 and T = 0, so the write of K after reset is always taken.
+   Earlier releases reset to K = 32.
 5. Each channel waits for its next strobe, which becomes interval 0 of its first frame.
    ALIGN moves a channel's frame phase to its next strobe where the demodulator's frame
    start is known to software.

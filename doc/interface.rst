@@ -7,7 +7,7 @@ MAC FPGA on a 21-bit SDR bus, and is configured over an SPI slave. The design be
 pins is described in the Gavdos-DFR specification, which also holds the framing rules, the
 read walk and the BIST algorithm.
 
-This description is of release 3.0, whose ID register reads 0xDF05. Releases 1.1 to 3.0
+This description is of releases 3.0 and 3.1, whose ID register reads 0xDF05. Releases 1.1 to 3.0
 differ from release 1.0 in how a frame cut by ALIGN or INPUT_RESET is counted. Release 2.0
 differs from release 1.1 at the ports and registers only in its ID, and release 2.1 differs
 from release 2.0 in its ID and in IRQ_STATUS[9], which an aborted BIST run also sets.
@@ -659,3 +659,8 @@ Releases
        while all four channels are in reset, so that no frame is lost at the nominal input
        after K falls, and its reset value gives K = 1. ``spi_csn`` high clears ``spi_miso``
        at once. The other ports, registers and timing are as in release 2.1.
+   * - 3.1
+     - 0xDF05
+     - A new layout of release 3.0's RTL, whose core ring meets the kit's wide-line spacing
+       on TopMetal2. The ports, registers and timing are as in release 3.0, and so is the
+       ID, so software cannot tell the two apart.

@@ -905,9 +905,12 @@ Power grid and IR drop
 
 Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5 stripes, and a mesh
 on TopMetal1 and TopMetal2, with a core ring on the two top metals fed from the VDD and VSS
-pads. Metal5 straps across the SRAMs connect their Metal4 supply pins (``VDD!``,
-``VDDARRAY!``, ``VSS!``), and the remaining Metal5 tracks over the SRAMs carry east-west
-signals.
+pads. The VDD and VSS rings are 10 um wide, 5 um apart and 2 um from the core, because
+TopMetal2 lines over 5 um wide need 5 um of space along a run of more than 50 um (the kit's
+rule TM2.bR). The kit's deck, as sign-off runs it, reports no break of that rule, so
+``make wide-space`` measures it on the final GDS. Metal5 straps across the SRAMs connect
+their Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and the remaining Metal5 tracks
+over the SRAMs carry east-west signals.
 
 The specification allows 2% static drop per rail at 1.25 times the peak functional workload
 and at 1.25 times random-fill shift. Drop is linear in current, so the limit on the

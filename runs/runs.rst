@@ -247,3 +247,33 @@ Runs
      - LVS and DRC pass
      - 688,405 (51.6% with SRAMs)
      - 015_release_3_0
+   * - Release 3.0 rebuilt with ``make gds`` at 7ef4841 (DEF and netlist equal to run 21's),
+       judged by ``make wide-space``
+     - GDS; sign-off drc passes, the kit's TopMetal2 table passes, ``make wide-space`` fails
+     - +0.345 (func, slow)
+     - 0
+     - +0.051 (func, fast)
+     - 0
+     - 2 TM2.bR markers (core ring)
+     - 688,405 (51.6% with SRAMs)
+     - 016_release_3_1
+   * - Run 22a, ``make gds`` with the rings 5 um apart and the core offset kept
+     - stopped once its floorplan was read: pdngen had trimmed the outer ring from its east
+       corners
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 016_release_3_1
+   * - Run 22, ``make gds`` from a clean checkout at 7ff8188, then ``make signoff`` at 9deec0c
+       (release 3.1)
+     - GDS, whole sign-off (PASS), every own measurement passes (``make wide-space`` at 9b0c675)
+     - +0.713 (func, slow)
+     - 0
+     - +0.050 (``mac_clk`` output ports, func, fast)
+     - 0
+     - LVS and DRC pass, no TM2.bR marker
+     - 688,402 (51.6% with SRAMs)
+     - 016_release_3_1

@@ -2,21 +2,21 @@ name,figure,value
 gavdos_dfr,bench_drain_words_per_kcycle,500
 gavdos_dfr,bench_full_drain_end_ns,1.1413e+06
 gavdos_dfr,bench_full_drain_start_ns,820405
-gavdos_dfr,cell_area_um2,688405
+gavdos_dfr,cell_area_um2,688402
 gavdos_dfr,core_area_um2,7.47601e+06
 gavdos_dfr,die_area_um2,1.18061e+07
 gavdos_dfr,excepted_endpoints,1035
 gavdos_dfr,exceptions,20
-gavdos_dfr,hold_slack_ns,0.051357
+gavdos_dfr,hold_slack_ns,0.050198
 gavdos_dfr,max_delays_ns,67.0625
 gavdos_dfr,multicycles,7
 gavdos_dfr,period_ns,9.76562
-gavdos_dfr,power_mw,64.991
-gavdos_dfr,setup_slack_ns,0.344738
+gavdos_dfr,power_mw,64.9914
+gavdos_dfr,setup_slack_ns,0.713275
 gavdos_dfr,signal_wire_above_metal5_um,0
 gavdos_dfr,synth_cells,30300
 gavdos_dfr,timed_endpoints,47975
-gavdos_dfr,wire_length_um,3.67467e+06
+gavdos_dfr,wire_length_um,3.65935e+06
 gavdos_dfr_bist_end_irq,bench_drain_words_per_kcycle,500
 gavdos_dfr_bist_end_irq,bench_full_drain_end_ns,1.1413e+06
 gavdos_dfr_bist_end_irq,bench_full_drain_start_ns,820405
