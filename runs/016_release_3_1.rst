@@ -124,7 +124,13 @@ skew's growth over release 3.0 was not traced further.
 
 Chains (730 and 731 flops), shift simulation (5,843 bits, no error), the four-state reset
 simulation (ID 0xDF05) and the full-range BIST simulation (four signatures equal to the
-model's, 30,738 core cycles) pass. The final files:
+model's, 30,738 core cycles) pass. ``signoff run --release`` in the same clone afterwards,
+with an ``--out`` of its own, passed in 35 minutes at six jobs::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS gavdos_dfr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make views`` on the final database read back all 14 views. The final files:
 
 .. list-table::
    :header-rows: 1
