@@ -143,7 +143,7 @@ with an ``--out`` of its own, passed in 35 minutes at six jobs::
      - 40ad1461a7a8756139ade1e1e76aa1f7
 
 A CI run (``.ci/run`` in a fresh clone with an empty home folder, ``NUM_CORES=4``) passed 7 of
-7 steps in 15 minutes at 9deec0c.
+7 steps in 15 minutes at 9deec0c, and in 17 minutes at d8b3e2a.
 
 Not run: the kit's extra DRC rules (left out above 10,000 cells, as for every release),
 capture-mode current and IR, and any check of the other rules that the kit's deck measures as

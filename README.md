@@ -58,8 +58,8 @@ missing from sign-off. Release 2.1, rebuilt bit for bit, fails the new checks on
 of them. `runs/signoff.csv` holds run 22's figures of release 3.1 and run 19's of release 2.1.
 `signoff/pending` is empty.
 
-RTL freeze: the RTL (`rtl/`) is frozen at commit 1a2b32d, release 3.0's change. The earlier
-freezes were at ef187e0 (release 2.0) and 34bb67e.
+RTL freeze: the RTL (`rtl/`) is frozen at commit 1a2b32d, release 3.0's change, which release
+3.1 keeps. The earlier freezes were at ef187e0 (release 2.0) and 34bb67e.
 
 ## Targets and results
 
